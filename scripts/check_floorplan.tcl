@@ -130,8 +130,13 @@ foreach bterm [$block getBTerms] {
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
+      # The centre places a pin along its edge; the box's outer side says which edge it
+      # touches, since routing draws the west pins longer than the floorplan does.
       set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
       set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set x_low [um [$pin_box xMin]]
+      set y_low [um [$pin_box yMin]]
+      set y_high [um [$pin_box yMax]]
       set layer [[$pin_box getTechLayer] getName]
       if {$supply} {
         if {$layer ne "M9"} {
@@ -143,20 +148,20 @@ foreach bterm [$block getBTerms] {
         fail "pin $name is on $layer"
       }
       if {[string match n_* $name]} {
-        if {$y < $die_height - 0.1 || $x < $die_width / 4.0 || $x > 3.0 * $die_width / 4.0} {
+        if {$y_high < $die_height - 0.001 || $x < $die_width / 4.0 || $x > 3.0 * $die_width / 4.0} {
           fail "pin $name is not on the north edge over the middle half"
         }
       } elseif {[regexp {^s_ch(\d)_} $name -> lane]} {
         lassign [dict get $tagmaps $lane] x0 x1
-        if {$y > 0.1 || $x < $x0 || $x > $x1} {
+        if {$y_low > 0.001 || $x < $x0 || $x > $x1} {
           fail "pin $name is not on the south edge under its tag map"
         }
       } elseif {$name in {clk_core core_rst_n}} {
-        if {$y > 0.1 || $x < [lindex [dict get $tagmaps 3] 1] || $x > [lindex [dict get $tagmaps 4] 0]} {
+        if {$y_low > 0.001 || $x < [lindex [dict get $tagmaps 3] 1] || $x > [lindex [dict get $tagmaps 4] 0]} {
           fail "pin $name is not on the south edge between channels 3 and 4"
         }
       } elseif {[regexp {^(axi_|scan_|tap_|cfg_)} $name]} {
-        if {$x > 0.1} {
+        if {$x_low > 0.001} {
           fail "pin $name is not on the west edge"
         }
       } else {

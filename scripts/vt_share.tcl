@@ -21,7 +21,8 @@ set count [dict create LVT 0 RVT 0 SLVT 0]
 set area [dict create LVT 0.0 RVT 0.0 SLVT 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  # Macros, taps and physical-only fillers and decaps are not logic cells.
+  if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> suffix]} continue
   set vt [dict get {L LVT R RVT SL SLVT} $suffix]
   dict incr count $vt
