@@ -9,7 +9,7 @@ export IR_WINDOW=${IR_WINDOW:-build/scan/shift_window.txt}
 export IR_SOURCES=${IR_SOURCES:-${FLOW_OUT:-build/flow}/ir_sources.toml}
 export IR_CORNER=${IR_CORNER:-TT}
 export IR_LIMIT=${IR_LIMIT:-3.0}
-export FLOW_OUT=build/ir_shift
+export FLOW_OUT=${IR_OUT:-build/ir_shift}
 export FLOW_THREADS=${FLOW_THREADS:-2}
 
 fail() {

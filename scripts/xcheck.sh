@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 db=${1:-${XCHECK_DB:-build/flow/final.odb}}
 reset_cycles=${XCHECK_RESET_CYCLES:-16}
 check_cycles=${XCHECK_CYCLES:-1000}
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 export XCHECK_DB=$db XCHECK_OUT=$out
 
 fail() {
