@@ -138,18 +138,10 @@ $(FLOW_OUT)/ir.log: $(FLOW_OUT)/ir.stamp
 
 # CI: the legalized global placement with its stitched chains against the floorplan and
 # scan targets, every mode's SDC against the timer's checks, and sign-off's early run. Repair is left to
-# 'make place', which takes too long for CI. In func and mbist, scan_mode holds every
-# group gate's enable at 1, and OpenSTA then passes no clock edge through the gate, so
-# its registers show as unconstrained there (sign-off times them). Those two modes are
-# held to every other check.
+# 'make place', which takes too long for CI.
 flow-ci: $(FLOW_OUT)/stitch.odb
 	CHECK_DB=$< CHECK_CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
 	for mode in $(FLOW_MODES) flow; do \
-	  CHECK_DB=$< CHECK_SDC=constraints/$$mode.sdc $(OPENROAD) scripts/check_sdc.tcl \
-	    > $(FLOW_OUT)/sdc_$$mode.log 2>&1 || exit 1; \
-	  if [ $$mode = func ] || [ $$mode = mbist ]; then skip="unconstrained endpoints"; else skip="^$$"; fi; \
-	  if grep -E "^(\[WARNING STA|\[ERROR|Warning:|Error:)" $(FLOW_OUT)/sdc_$$mode.log | grep -v "$$skip"; then \
-	    echo "constraints/$$mode.sdc: see $(FLOW_OUT)/sdc_$$mode.log"; exit 1; \
-	  fi; \
+	  scripts/check_sdc.sh $< constraints/$$mode.sdc $(FLOW_OUT)/sdc_$$mode.log || exit 1; \
 	done
 	signoff run signoff/copepod_tct.toml --early $< --out build/signoff/early -j $(FLOW_THREADS)
