@@ -11,7 +11,7 @@ MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 TB_FILES := $(sort $(filter-out tb/tct_tb.sv,$(wildcard tb/tct_*.sv))) tb/tct_tb.sv
 TESTS = $(shell python3 -c 'import json; print(" ".join(p.split()[0].split("=",1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: help lint sim model ci clean signoff scan-sim xcheck ir-shift vt-share floorplan-check
+.PHONY: help lint sim model ci clean signoff scan-sim xcheck ir-shift vt-share floorplan-check selftest
 
 help:
 	@echo "make lint            Verilator lint of the RTL"
@@ -57,8 +57,16 @@ ci:
 	if signoff run signoff/copepod_tct.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS); \
 	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	if $(MAKE) --no-print-directory flow-ci FLOW_OUT=$(BUILD)/flow_ci FLOW_PLACE_QUICK=1; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	if $(MAKE) --no-print-directory selftest; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail = 0 ]
+
+# Own checks on bad inputs
+# Each check must fail on an input made bad for it. The cases read CI's stitched
+# placement, so 'make flow-ci' runs first. SELFTEST_LONG=1 adds the scan flush and the
+# IR drop of the worst shift cycle, which take too long for CI.
+selftest:
+	SELFTEST_FLOW=$(BUILD)/flow_ci SELFTEST_OUT=$(BUILD)/selftest tests/selftest.sh
 
 # Protocol models
 model:
