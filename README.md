@@ -110,6 +110,7 @@ are still the worst endpoints, at -38.7 and -35.4 ps on placement parasitics.
 | scripts/ | the floorplan and scan target check and small flow scripts |
 | signoff/ | the sign-off configuration, the specification's limits, and open items |
 | runs/ | the run table and records |
+| tests/ | bad inputs for the project's own checks (`make selftest`) |
 
 ## Tools
 
@@ -128,7 +129,21 @@ package) for `make model`.
 | `make model` | runs the protocol models |
 | `make synth floorplan place-global stitch place cts grt route gds` | the flow stages; each saves its database in `build/flow` |
 | `make signoff` | the block to GDS, then `signoff run signoff/copepod_tct.toml` (every check, four modes, SS, TT and FF) and the project's own checks: `scan-sim`, `xcheck`, `ir-shift`, `vt-share` and `floorplan-check` on the routed database, summed up in `build/signoff/summary.txt` |
-| `make ci` | what CI runs (`.ci/run` calls it): the sign-off tool's lock, design, bench, coverage and mutant checks, then the flow through the stitched placement with the floorplan and chain check, every mode's constraints and `signoff run --early` |
+| `make ci` | what CI runs (`.ci/run` calls it): the sign-off tool's lock, design, bench, coverage and mutant checks, then the flow through the stitched placement with the floorplan and chain check, every mode's constraints and `signoff run --early`, then `make selftest` |
+| `make selftest` | the project's own checks on bad inputs, each of which must fail (below) |
 
 `build/` is made on first use; a stage is redone when the content of its
 inputs changes.
+
+`make selftest` shows that each of the project's own checks fails on a bad
+input. Two small netlists in `tests/cases` hold SLVT at a third of the logic
+cells and at exactly the limit. The other inputs are made from CI's stitched
+placement in `build/flow_ci`: constraints with a misspelt port, free scan
+outputs or no core clock, a database with a west pin on the north edge and two
+flops swapped between scan groups, a chain table that lost a flop, and a
+database whose `axi_bvalid` flop is never reset. Each check must fail with the
+message that names the fault, and the unchanged inputs must pass where that is
+cheap. CI runs it after the flow, in about two minutes. The flush of a chain
+cut short and the IR drop of the worst shift cycle, held to a limit of 0.1%,
+take about 27 minutes more, so they run only with `make selftest
+SELFTEST_LONG=1`.
