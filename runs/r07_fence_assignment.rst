@@ -142,6 +142,58 @@ passed placement, macros, structure and grid.
 
 .. image:: img/r07_route.png
 
+Sign-off of the routed database
+-------------------------------
+
+``make signoff RECORD=1`` then ran end to end on this database, at commit
+18427bb with the pending rows of 8207043: the flow stages were up to date,
+so it streamed nothing new and ran the sign-off tool's full run (-j 8, about
+two hours) beside the project's own checks. The verdict::
+
+   SIGNOFF FAIL copepod_tct (not signed off): 14 passed; failed: rtl, power,
+   corners, parasitics, constrained, exceptions, record; open: routing, ir,
+   drc, lvs, slack, clocks, electrical, sdc
+
+The seven failed checks failed only on their pending rows, which no longer
+covered a fault, and those rows are gone. The recorded figures are in
+``runs/signoff.csv``. The open checks, with their figures:
+
+============== ==================================================================
+check          run r07, routed
+============== ==================================================================
+routing        25,026 router violations, 4,449 shorts, no open net
+drc            1,324 markers in 12 rules, most at x 110 to 120 um
+lvs            946 shorts
+slack          setup -720.5 ps (func, SS, clock-gate enables), hold -140.3 ps
+clocks         port registers up to 111.0 ps from the mean (limit 50 ps)
+electrical     slew on 2,463 pins at SS, 521 of them tied test enables
+ir             2.83% (VDD) and 2.76% (VSS) at the tag maps, limit 2.4%
+sdc            no budget for functional pins in scan modes, and the reverse
+============== ==================================================================
+
+The functional-peak power is 121.9 mW, from the workload's window of 323.6
+to 2323.6 ns. Wire length is 1,083,845 um.
+
+The own checks on ``route.odb``:
+
+=============== ======== =====================================================
+check           result   figure
+=============== ======== =====================================================
+scan-sim        pass     32 chains, 11,818 flush bits, 23,532 captured bits
+xcheck          pass     no control output unknown after reset
+ir-shift        pass     0.90% on VDD and 0.90% on VSS at 1.25 times, cycle
+                         2986.5 to 2987.5 ns (35.7 mW)
+vt-share        pass     3.6% (counted with the fillers, see below)
+floorplan-check fail     179 west pins
+=============== ======== =====================================================
+
+Two own checks measured the routed database wrongly. Global routing redraws
+the west pins 240 nm long, so their centres stand 0.12 um inside the die,
+and the floorplan check judged the edge by the centre. The SLVT share
+counted the 506,424 fillers as cells. Commit 8207043 judges a pin by the
+edge its box touches and counts logic cells only. Run by hand on the same
+database, the floorplan check passes and SLVT is 3.1% of 91,194 cells.
+
 Not kept, and not done
 ----------------------
 

@@ -6,17 +6,17 @@ Every run that decided something, in order. Timing is at the SS corner
 flip-flops, 5% OCV and 30 ps setup uncertainty. Overflow and DRC count are
 left empty until the design is routed.
 
-===== ========== ================== ======== ========== ============ ========= ========== ===== ========================
-run   commit     stage reached      cells    WNS (ps)   TNS (ps)     hold (ps) overflow   DRC   area
-===== ========== ================== ======== ========== ============ ========= ========== ===== ========================
-r01   451a988    synthesis          118,256  .          .            .         .          .     17,319 um2 of cells
-r02   76018ca    placement          103,935  -819.2     -556,254     -7.4      .          .     448.2 x 89.6 um, 45%
-r03   d4d6545    placement          74,544   -35.9      -150.8       -7.5      .          .     405.0 x 81.0 um, 50%
-r04   d4d6545    synthesis          86,765   .          .            .         .          .     13,631 um2 with macros
-r05   d4d6545    global route       92,404   -165.5     -39,837.5    -165.5    311,196    .     405.0 x 81.0 um, 53.3%
-r06   d4d6545    global route       .        -393.0     -419,907.7   -119.3    461,909    .     405.0 x 81.0 um
-r07   5e69d81    global route       91,206   -533.3     -283,478.7   -84.7     2,388      .     405.0 x 81.0 um, 50.2%
-===== ========== ================== ======== ========== ============ ========= ========== ===== ========================
+===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
+run   commit  stage reached cells   WNS (ps) TNS (ps)   hold (ps) overflow DRC    area
+===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
+r01   451a988 synthesis     118,256 .        .          .         .        .      17,319 um2 of cells
+r02   76018ca placement     103,935 -819.2   -556,254   -7.4      .        .      448.2 x 89.6 um, 45%
+r03   d4d6545 placement     74,544  -35.9    -150.8     -7.5      .        .      405.0 x 81.0 um, 50%
+r04   d4d6545 synthesis     86,765  .        .          .         .        .      13,631 um2 with macros
+r05   d4d6545 global route  92,404  -165.5   -39,837.5  -165.5    311,196  .      405.0 x 81.0 um, 53.3%
+r06   d4d6545 global route  .       -393.0   -419,907.7 -119.3    461,909  .      405.0 x 81.0 um
+r07   18427bb sign-off      91,206  -720.5   -551,900   -140.3    2,388    25,026 405.0 x 81.0 um, 50.2%
+===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
 - r02: first placement; the merge network was spread across the strip
@@ -32,9 +32,11 @@ r07   5e69d81    global route       91,206   -533.3     -283,478.7   -84.7     2
   flow keeps r05's densities (:doc:`r06_lower_density`).
 - r07: the fence assignment fixed, the slices fenced over their banks,
   timing-driven global placement and setup repair after the tree; overflow
-  down to 2,388 (:doc:`r07_fence_assignment`). Timing in the table is on
-  global-route parasitics after hold repair. After the tree, on placement
-  parasitics, setup read -40.7 ps (TNS -475.8 ps).
+  down to 2,388 (:doc:`r07_fence_assignment`). Two detailed-routing rounds
+  and the first ``make signoff`` run end to end. Timing in the table is
+  sign-off's, extracted (setup in func at SS, hold the worst mode and corner),
+  and DRC is the router's violation count. On global-route parasitics after
+  hold repair the flow read -533.3 ps (TNS -283,478.7 ps) and -84.7 ps of hold.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

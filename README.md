@@ -14,16 +14,14 @@ memory BIST.
 ![clock tree after placement: slice gates in red, functional gates in orange, buffers in green (run r05)](runs/img/r05_clock.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints,
-scan stitching, the clock tree and the flow to GDS are in place. Run r07 found
-the cause of the global-route overflow of r05 and r06 in the fence assignment
-(design review F3). With that fixed, the sequencer slices fenced over their
-banks and timing-driven global placement, placement timing is met, setup after
-the tree is -40.7 ps on placement parasitics, and global routing leaves 2,388
-overflows. Detailed routing runs two rounds for now: the first left 66,225
-violations after 30 minutes and the second 25,538, mostly on M2 to M4. The
-routed database holds them, and sign-off has not yet judged it, so `make
-signoff` has not run end to end. Every open item is in `signoff/pending`. The
-RTL is frozen (below).
+scan stitching, the clock tree and the flow to GDS are in place, and `make
+signoff` has run end to end on the routed database of run r07. Its verdict
+is SIGNOFF FAIL: 14 checks pass, and routing, DRC, LVS, slack, clocks,
+electrical, IR and SDC are open. Detailed routing runs two rounds for now and
+leaves 25,026 violations, so DRC and LVS cannot pass yet. Extracted setup is
+-720.5 ps, worst at clock-gate enables, and the port registers' clock
+arrivals spread over twice the 50 ps that sign-off allows. Every open item
+is in `signoff/pending`. The RTL is frozen (below).
 
 ## Targets and results
 
@@ -38,20 +36,20 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | line and branch coverage | 90% each | 99.8% and 99.6% | sign-off coverage, bench of commit 159bca9 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, bench of commit 159bca9 | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +1.3 ps (TNS 0), ideal clocks | r07 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | after the tree and setup repair, placement parasitics: setup -40.7 ps (TNS -475.8 ps). On the global-route estimate after hold repair (10,704 buffers): setup -533.3 ps, hold -84.7 ps (SS and FF, flow constraints) | r07 | open: not extracted |
-| clock skew between slices and at port registers (R13) | port registers within 30 ps of the mean | slice means 437.9 to 528.1 ps; port registers 441.8 to 537.9 ps (north, mean 476.1), 452.3 to 532.0 ps (south, mean 486.9) | r07 after the tree | missed |
-| scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368, floorplan check and scan simulation pass | r05 stitched placement | met |
-| SLVT share | at most 25% of cells | 1.8% | r07 placement | met |
-| utilization | 54% | 50.2% after global routing, with the macros | r07 | open: judged on the routed design |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF) | r07 routed, `make signoff` | missed |
+| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | port registers up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF; slice means 437.9 to 528.1 ps | r07 routed, `make signoff` | missed |
+| scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368; the floorplan check and the scan simulation (11,818 flush bits, two captures) pass on the routed netlist | r07 routed | met |
+| SLVT share | at most 25% of cells | 3.1% of 91,194 cells | r07 routed, `scripts/vt_share.tcl` | met |
+| utilization | 54% | 50.2% routed, with the macros | r07 routed | missed (below; the outline is to shrink to it) |
 | global routing | no overflow before detailed routing | 2,388 overflows, over the first row macro (r07); 311,196 in r05 | r07 | missed, left to the detailed router |
 | routed outline at 54% | to be given for the limits | not measured: the block is not routed clean, and the die stays 405.0 x 81.0 um (50.2% after global routing) | r07 | open |
 | cells | about 50,000 (IDS 96 to 128) | 74,544 synthesized at IDS = 96 | r03, r04 | missed after three attempts |
-| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | not measured (the r03 estimate is withdrawn, design review F2) | | open |
-| static IR, worst shift cycle | 3% per rail at 1.25 times | 0.79% VDD, 0.99% VSS, cycle 2976.5 to 2977.5 ns | `scripts/ir_shift.sh` on the stitched placement | met before the tree; final figure open |
-| no unknown control output after reset | none | none on the placed and tree netlists | `scripts/xcheck.sh` | met before routing |
-| equivalence and crossings | sign-off checks | pass on the stitched placement | sign-off equiv, crossings | met before routing |
-| memory BIST on the final netlist | passing | passes on the RTL (`tap` run), and sign-off gatesim passes 24 of 24 runs on the stitched netlists of the rebuilt synthesis. The bench now finds the macros under their netlist names and reads no output before the fifth power-up reset edge | bench, sign-off gatesim | met on the stitched netlists; routed netlist not judged yet |
-| DRC, LVS, antennas | clean | two detailed-routing rounds left 25,538 router violations, mostly on M2 to M4; no GDS judged yet | r07 | open |
+| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | 2.83% on VDD and 2.76% on VSS, unscaled, at the tag-map macros (121.9 mW, workload window 323.6 to 2323.6 ns, bump model's 48 source points); no standard cell beyond 2.12% | r07 routed, sign-off power and ir | missed |
+| static IR, worst shift cycle | 3% per rail at 1.25 times | 0.90% VDD and 0.90% VSS, cycle 2986.5 to 2987.5 ns (35.7 mW) | r07 routed, `scripts/ir_shift.sh` | met |
+| no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
+| equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
+| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs on the routed netlist, including the `tap` run's BIST with planted macro defects | r07 routed, sign-off gatesim | met |
+| DRC, LVS, antennas | clean | 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. The kit has no antenna rules | r07 routed, `make signoff` | missed |
 
 The cell count stays above the plan's estimate after three attempts: IDS at
 its smallest (96), an area pass on the sequencer slices that took the commit
@@ -147,3 +145,9 @@ cheap. CI runs it after the flow, in about two minutes. The flush of a chain
 cut short and the IR drop of the worst shift cycle, held to a limit of 0.1%,
 take about 27 minutes more, so they run only with `make selftest
 SELFTEST_LONG=1`.
+
+Two weaknesses of the own checks are known. The constraint check counts an
+output with only a hold delay as constrained, so a scan output that lost its
+setup delay passes it. The floorplan check traces the chains through the
+netlist and does not read the chain table, so two flops swapped inside one
+chain pass it; only the scan simulation's load comparison catches that.
