@@ -123,9 +123,12 @@ foreach entry $gate_clocks {
 puts "Clock gates put back on their clock nets: $reconnected"
 
 # Macro clock pins onto the register tree
-# Each macro gets a clock buffer of its own beside its pins, fed from the net that feeds
-# the nearest leaf buffer of its own gated clock, so it sees the leaf latency without
-# loading a leaf.
+# Each macro gets a clock buffer of its own beside its pins, fed one tree level above
+# the nearest leaf buffer of its own gated clock. Fed from the leaf buffer's own input
+# net, the macros saw their clock at 490 to 512 ps at SS against a flop mean of 475 in
+# run r14: late for the read paths into the merge network (the worst setup, from tag map
+# 7) and for the hold of the write inputs (127 data, 62 address endpoints short at FF).
+# One level up they see it about one buffer ahead of the flops around them.
 proc tree_nets {net} {
   if {$net eq "NULL"} {
     return {}
@@ -170,6 +173,13 @@ foreach entry $macro_clocks {
     if {$distance < $best_distance} {
       set feed [$input getNet]
       set best_distance $distance
+    }
+  }
+  set upper [$feed getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set upper_input [[$upper getInst] findITerm A]
+    if {[$upper_input getNet] ne "NULL"} {
+      set feed [$upper_input getNet]
     }
   }
   set key "[$macro getName],[$feed getName]"

@@ -25,22 +25,62 @@ proc slice_gate {slice} {
   return $gate
 }
 
+# Flop clock pins below a clock net, through buffers and clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[tree_sinks $output]
+      }
+    } elseif {[string match *DF* $master]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# The clk_cfg registers behind each copy of the configuration clock gate. They are
+# balanced on their own below, after the slices, and kept out of the slice means.
+set cfg_pins {}
+foreach gate [$block getInsts] {
+  if {[string match u_clock_reset.u_cfg_gate.u_icg* [$gate getName]] && [string match ICG* [[$gate getMaster] getName]]} {
+    dict set cfg_pins [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]]
+  }
+}
+set cfg_flops [dict create]
+dict for {gate pins} $cfg_pins {
+  foreach pin $pins {
+    dict set cfg_flops $pin $gate
+  }
+}
+
 set chains [open $out/scan_chains.tsv]
 gets $chains
 set slice_pins {}
 while {[gets $chains line] >= 0} {
   lassign [split $line \t] slice group position instance
-  dict lappend slice_pins $slice "$instance/CLK"
+  if {![dict exists $cfg_flops "$instance/CLK"]} {
+    dict lappend slice_pins $slice "$instance/CLK"
+  }
 }
 close $chains
 
-proc slice_means {} {
+proc pin_means {groups} {
   set means {}
-  dict for {slice pins} $::slice_pins {
+  dict for {key pins} $groups {
     set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
-    dict set means $slice [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   }
   return $means
+}
+
+proc slice_means {} {
+  return [pin_means $::slice_pins]
 }
 
 proc delay_gate {gate count} {
@@ -98,4 +138,41 @@ dict for {slice mean} $before {
 set low [tcl::mathfunc::min {*}[dict values $after]]
 set high [tcl::mathfunc::max {*}[dict values $after]]
 puts $file [format "slice means after: %.1f to %.1f ps, %d buffers" $low $high $balance_buffers]
+
+# Configuration clock gates
+# Each copy gets a chain in front of its clock pin, so that the mean latency of its
+# clk_cfg registers meets the mean of the slice means: the registers on either side of
+# a crossing between clk_core and clk_cfg then see the same clock. The step starts at
+# the delay that the slices measured.
+set target [expr {[tcl::mathop::+ {*}[dict values $after]] / double([dict size $after])}]
+set cfg_before [pin_means $cfg_pins]
+set cfg_buffers_before $balance_buffers
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set means [pin_means $cfg_pins]
+  set added {}
+  dict for {gate mean} $means {
+    set count [expr {int(($target - $mean) / $balance_step)}]
+    if {$count > 0} {
+      delay_gate [$block findInst $gate] $count
+      dict set added $gate $count
+    }
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $added]]
+  puts $file [format "configuration gates, pass %d: target %.1f ps, %.1f ps a buffer, %d buffers added" $pass $target $balance_step $total]
+  if {$total == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set moved [pin_means $cfg_pins]
+  set delays {}
+  dict for {gate count} $added {
+    lappend delays [expr {([dict get $moved $gate] - [dict get $means $gate]) / $count}]
+  }
+  set balance_step [expr {max(5.0, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
+}
+set cfg_after [pin_means $cfg_pins]
+puts $file [format "%-45s %-8s %-10s %-10s" "configuration gate" registers before after]
+dict for {gate mean} $cfg_before {
+  puts $file [format "%-45s %-8d %-10.1f %-10.1f" $gate [llength [dict get $cfg_pins $gate]] $mean [dict get $cfg_after $gate]]
+}
+puts $file [format "configuration gates: %d buffers, clk_core target %.1f ps" [expr {$balance_buffers - $cfg_buffers_before}] $target]
 close $file

@@ -8,36 +8,78 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Configuration clock gates
-# The tree builder pads the path to each copy of the configuration clock gate with about
-# 17 delay buffers (400 ps), as if the gate had no tree below it, and the clk_cfg
-# registers then see 1.1 ns of latency against 0.54 for the rest. The chain in front of
-# each copy is taken out, which leaves clk_cfg about 120 ps behind clk_core.
+# The tree builder balances each copy of the configuration clock gate as if it were a
+# flop, with no tree below it. In run r14 it put six delay buffers between slice gate 1
+# and the tree that feeds both that slice's functional gates and the copy there: the
+# clk_cfg registers saw 666 ps at SS and the slice's gated flops up to 561 ps, against a
+# clk_core mean of 475 (the registers behind the copy in slice 0, with no delay buffers,
+# saw 524). Each copy is therefore fed by a buffer of its own beside its slice gate, and
+# the delay buffers on its former path are taken out. Connected to the slice gate's
+# output without that buffer, the copy's wire slowed the whole of slice 1 by about 48 ps
+# (trial on r14's tree). The slice balance below then delays each copy until its
+# registers meet the clk_core registers' mean.
 set block [ord::get_db_block]
+set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set moved 0
 set removed 0
-foreach gate [$block getInsts] {
-  if {![string match u_clock_reset.u_cfg_gate.u_icg* [$gate getName]]} continue
-  set clock_pin [$gate findITerm CLK]
-  set net [$clock_pin getNet]
-  set chain {}
-  while {1} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  if {![llength $chain]} continue
-  $clock_pin disconnect
-  $clock_pin connect $net
-  foreach buffer $chain {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if {[llength [$output getITerms]] == 0} {
-      odb::dbNet_destroy $output
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
-    incr removed
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+set cfg_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset.u_cfg_gate.u_icg* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend cfg_gates $inst
   }
 }
-puts "Delay buffers taken out in front of the configuration clock gates: $removed"
+foreach gate $cfg_gates {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set start $net
+  set path {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend path $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$net eq $start} continue
+  set slice_gate [[$net getFirstOutput] getInst]
+  $clock_pin disconnect
+  set name "[$gate getName]_feed"
+  set feed [odb::dbInst_create $block $feed_master $name]
+  lassign [$slice_gate getLocation] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect $net
+  set feed_net [odb::dbNet_create $block "${name}_out"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  $clock_pin connect $feed_net
+  incr moved
+  # Delay buffers on the former path, and buffers left without a load
+  foreach inst $path {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1 || ([string match delaybuf_* [$inst getName]] && [llength [$output getITerms]] == 2)} {
+      remove_buffer $inst
+      incr removed
+    }
+  }
+}
+puts "Configuration clock gates fed beside their slice gates: $moved, buffers taken out: $removed"
 
 # Constraints with the tree
 # The port budgets count from the registers' mean clock arrival, which needs the tree.

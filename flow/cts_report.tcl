@@ -27,12 +27,14 @@ gets $chains
 set slice_pins {}
 while {[gets $chains line] >= 0} {
   lassign [split $line \t] chain group position instance
-  dict lappend slice_pins $chain "$instance/CLK"
+  if {![dict exists $cfg_flops "$instance/CLK"]} {
+    dict lappend slice_pins $chain "$instance/CLK"
+  }
 }
 close $chains
 
 set file [open $out/cts_skew.txt w]
-puts $file "Clock latency at SS in ps, clk_core to each flop's clock pin, with propagated clocks"
+puts $file "Clock latency at SS in ps, clk_core to each flop's clock pin, with propagated clocks; the slices' rows count the clk_core registers"
 puts $file [format "%-6s %-6s %-8s %-8s %-8s %-8s %-8s" slice group gate min max mean spread]
 set all {}
 set means {}
@@ -49,6 +51,24 @@ lassign [summary $all] low high mean
 lassign [summary $means] mean_low mean_high
 puts $file [format "all flops: min %.1f max %.1f mean %.1f, spread %.1f" $low $high $mean [expr {$high - $low}]]
 puts $file [format "slice means: from %.1f to %.1f, spread %.1f" $mean_low $mean_high [expr {$mean_high - $mean_low}]]
+
+# Macro clock pins
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set line [format "macro %s:" [$inst getName]]
+  foreach pin {clk rclk wclk} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      append line [format " %s %.1f" $pin [latency_ps "[$inst getName]/$pin"]]
+    }
+  }
+  puts $file $line
+}
+
+# clk_cfg registers, by copy of the configuration clock gate (flow/cts_balance.tcl)
+dict for {gate pins} $cfg_pins {
+  lassign [summary [lmap pin $pins {latency_ps $pin}]] cfg_low cfg_high cfg_mean
+  puts $file [format "clk_cfg registers behind %s (%d): min %.1f max %.1f mean %.1f" $gate [llength $pins] $cfg_low $cfg_high $cfg_mean]
+}
 
 # Port registers
 # The flops that take a north or south input or drive an output, through logic only.

@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_OUT FLOW_THREADS FLOW_PLACE_QUICK
 export RTL_FILES := $(FLOW_RTL)
 
-.PHONY: synth floorplan place-global stitch place cts grt route gds ir views flow-ci FORCE
+.PHONY: synth floorplan place-global stitch place cts hold grt route gds ir views flow-ci FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -20,6 +20,7 @@ place-global: $(FLOW_OUT)/global.odb $(FLOW_OUT)/global_capacity.txt
 stitch: $(FLOW_OUT)/stitch.odb
 place: $(FLOW_OUT)/place.odb $(FLOW_OUT)/place.png $(FLOW_OUT)/global_capacity.txt
 cts: $(FLOW_OUT)/cts.odb
+hold: $(FLOW_OUT)/hold.odb
 grt: $(FLOW_OUT)/grt.odb
 route: $(FLOW_OUT)/route.odb
 gds: $(FLOW_OUT)/final.gds
@@ -101,8 +102,22 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
 	$(OPENROAD) flow/cts_repair.tcl > $(FLOW_OUT)/cts_repair.log 2>&1 || (tail -20 $(FLOW_OUT)/cts_repair.log; exit 1)
 	cat $(FLOW_OUT)/cts_timing.txt $(FLOW_OUT)/cts_skew.txt
 
+# Hold repair: all but clk_cfg's paths at SS and FF together, then clk_cfg's paths at FF
+# and at SS, one corner a session (flow/hold.tcl)
+$(FLOW_OUT)/hold.stamp: $(FLOW_OUT)/cts.odb FORCE
+	@scripts/stamp.sh $@ $< flow/hold.tcl flow/tct_setup.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/hold.odb: $(FLOW_OUT)/hold.stamp
+	HOLD_SCOPE=core HOLD_CORNERS="SS FF" HOLD_IN=$(FLOW_OUT)/cts.odb HOLD_OUT=$(FLOW_OUT)/hold_core.odb \
+	  $(OPENROAD) flow/hold.tcl > $(FLOW_OUT)/hold_core.log 2>&1 || (tail -20 $(FLOW_OUT)/hold_core.log; exit 1)
+	HOLD_SCOPE=cfg HOLD_CORNERS=FF HOLD_IN=$(FLOW_OUT)/hold_core.odb HOLD_OUT=$(FLOW_OUT)/hold_cfg_FF.odb \
+	  $(OPENROAD) flow/hold.tcl > $(FLOW_OUT)/hold_cfg_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/hold_cfg_FF.log; exit 1)
+	HOLD_SCOPE=cfg HOLD_CORNERS=SS HOLD_IN=$(FLOW_OUT)/hold_cfg_FF.odb HOLD_OUT=$@ \
+	  $(OPENROAD) flow/hold.tcl > $(FLOW_OUT)/hold_cfg_SS.log 2>&1 || (tail -20 $(FLOW_OUT)/hold_cfg_SS.log; exit 1)
+	cat $(FLOW_OUT)/hold_core_SS_FF.txt $(FLOW_OUT)/hold_cfg_FF.txt $(FLOW_OUT)/hold_cfg_SS.txt
+
 # Global routing and repair on its parasitics
-$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.odb FORCE
+$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/hold.odb FORCE
 	@scripts/stamp.sh $@ $< flow/grt.tcl $(FLOW_SDC)
 
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.stamp

@@ -1,7 +1,8 @@
-# Global routing, with hold, slew and setup repair at both corners
-set corners {SS FF}
+# Global routing, with slew, setup and hold repair at SS
+# The hold stage before it (flow/hold.tcl) repaired hold at FF and at SS, one corner a
+# session. FF hold on the routed database is left to the repair after detailed routing.
 source [file join [file dirname [info script]] tct_setup.tcl]
-read_db $out/cts.odb
+read_db $out/hold.odb
 set clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
@@ -46,15 +47,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Hold at both corners
-# Repaired first on placement parasitics, so that the repair on the routes below has
-# less to do. With 2,388 overflows its incremental routes ran for over half an hour
-# without ending (run r07); with 791 they took minutes (run r08).
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_utilization 62
-detailed_placement
-check_placement -verbose
 
 # Global route
 # On the global placement of the 5:1 outline, 12 rounds of overflow repair left 338
@@ -85,6 +78,7 @@ global_route -end_incremental -allow_congestion
 # setup against -233.6 ps (runs r10 and r10b). The incremental routes write no
 # congestion report, so the report is the first route's.
 estimate_parasitics -global_routing
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_utilization 62
 global_route -start_incremental
 detailed_placement

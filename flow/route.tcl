@@ -3,13 +3,22 @@ source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/grt.odb
 
 # Detailed route
-# Two rounds only for now (the count starts at round 0). On run r07 the first round
-# took 30 minutes and left 66,225 violations, and the second ran at the same pace, so
-# 30 rounds would not end within the time a run has. Two rounds give every sign-off
-# check a figure, however dirty.
+# To convergence, with the router's own limit on rounds. Runs r07 to r10 capped it at two
+# rounds to give every sign-off check a figure; a global route without overflow is now
+# the bar for reaching this stage. The kit's technology LEF carries no antenna rules, so
+# the antenna check below has nothing to judge; were it to find a violation, each repair
+# would be routed again, at most three times.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 1 \
-  -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1
+set route_args [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $out/route_antennas.rpt
+puts "Antenna repair rounds after detailed routing: $antenna_rounds"
 
 write_db $out/route_unfilled.odb
 
