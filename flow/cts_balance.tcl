@@ -5,8 +5,44 @@
 # buffers in front of its clock pin, so that the mean latency of its flops meets that of
 # the latest slice. Chains are rounded down and the remainder is taken in a second and
 # third pass, so no slice is pushed past the latest.
+#
+# The tree stage runs it on placement parasitics. The global-routing stage runs it again
+# on the global routes (balance_routes 1), since there the routed clock wires moved the
+# slice means of run r16 apart again, from 24 to 102 ps; each change is then routed
+# incrementally before it is measured.
 set block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {![info exists balance_routes]} {
+  set balance_routes 0
+}
+if {![info exists balance_report]} {
+  set balance_report $out/cts_balance.txt
+}
+if {![info exists balance_prefix]} {
+  set balance_prefix balance
+}
+
+proc balance_estimate {} {
+  if {$::balance_routes} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc balance_open {} {
+  if {$::balance_routes} {
+    global_route -start_incremental
+  }
+}
+
+proc balance_close {} {
+  detailed_placement
+  if {$::balance_routes} {
+    global_route -end_incremental -allow_congestion
+  }
+  balance_estimate
+}
 
 # The first pass assumes 30 ps a buffer, longer than a BUFx2 with one gate pin for its
 # load, and the later passes use the delay that the first one measured.
@@ -90,7 +126,7 @@ proc delay_gate {gate count} {
   lassign [$gate getLocation] x y
   $clock_pin disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set name "[$gate getName]_balance[incr ::balance_buffers]"
+    set name "[$gate getName]_$::balance_prefix[incr ::balance_buffers]"
     set buffer [odb::dbInst_create $block $::balance_master $name]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "${name}_out"]
@@ -103,9 +139,9 @@ proc delay_gate {gate count} {
 }
 
 set balance_buffers 0
-estimate_parasitics -placement
+balance_estimate
 set before [slice_means]
-set file [open $out/cts_balance.txt w]
+set file [open $balance_report w]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set means [slice_means]
   set target [tcl::mathfunc::max {*}[dict values $means]]
@@ -113,15 +149,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {slice mean} $means {
     set count [expr {int(($target - $mean) / $balance_step)}]
     if {$count > 0} {
-      delay_gate [slice_gate $slice] $count
       dict set added $slice $count
     }
   }
   set total [tcl::mathop::+ 0 {*}[dict values $added]]
   puts $file [format "pass %d: latest slice %.1f ps, %.1f ps a buffer, %d buffers added" $pass $target $balance_step $total]
   if {$total == 0} break
-  detailed_placement
-  estimate_parasitics -placement
+  balance_open
+  dict for {slice count} $added {
+    delay_gate [slice_gate $slice] $count
+  }
+  balance_close
   set moved [slice_means]
   set delays {}
   dict for {slice count} $added {
@@ -153,15 +191,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {gate mean} $means {
     set count [expr {int(($target - $mean) / $balance_step)}]
     if {$count > 0} {
-      delay_gate [$block findInst $gate] $count
       dict set added $gate $count
     }
   }
   set total [tcl::mathop::+ 0 {*}[dict values $added]]
   puts $file [format "configuration gates, pass %d: target %.1f ps, %.1f ps a buffer, %d buffers added" $pass $target $balance_step $total]
   if {$total == 0} break
-  detailed_placement
-  estimate_parasitics -placement
+  balance_open
+  dict for {gate count} $added {
+    delay_gate [$block findInst $gate] $count
+  }
+  balance_close
   set moved [pin_means $cfg_pins]
   set delays {}
   dict for {gate count} $added {

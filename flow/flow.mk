@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_OUT FLOW_THREADS FLOW_PLACE_QUICK
 export RTL_FILES := $(FLOW_RTL)
 
-.PHONY: synth floorplan place-global stitch place cts hold grt route gds ir views flow-ci FORCE
+.PHONY: synth floorplan place-global stitch place cts hold grt routed eco route ir-routed gds ir views flow-ci FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -22,6 +22,8 @@ place: $(FLOW_OUT)/place.odb $(FLOW_OUT)/place.png $(FLOW_OUT)/global_capacity.t
 cts: $(FLOW_OUT)/cts.odb
 hold: $(FLOW_OUT)/hold.odb
 grt: $(FLOW_OUT)/grt.odb
+routed: $(FLOW_OUT)/routed.odb
+eco: $(FLOW_OUT)/eco.odb
 route: $(FLOW_OUT)/route.odb
 gds: $(FLOW_OUT)/final.gds
 ir: $(FLOW_OUT)/ir.log
@@ -124,13 +126,32 @@ $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.stamp
 	$(OPENROAD) flow/grt.tcl > $(FLOW_OUT)/grt.log 2>&1 || (tail -20 $(FLOW_OUT)/grt.log; exit 1)
 	cat $(FLOW_OUT)/grt_timing.txt
 
-# Detailed routing and fillers
-$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.odb FORCE
+# Detailed routing
+$(FLOW_OUT)/routed.stamp: $(FLOW_OUT)/grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/route.tcl
 
-$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
+$(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/route.log | tail -2
+
+# ECO on the routed database: hold on extracted wires, all but clk_cfg's paths at SS and
+# FF together, then clk_cfg's paths at FF alone (flow/eco.tcl)
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/routed.odb FORCE
+	@scripts/stamp.sh $@ $< flow/eco.tcl flow/tct_setup.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
+	ECO_SCOPE=core ECO_CORNERS="SS FF" ECO_IN=$(FLOW_OUT)/routed.odb ECO_OUT=$(FLOW_OUT)/eco_core.odb \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_core.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_core.log; exit 1)
+	ECO_SCOPE=cfg ECO_CORNERS=FF ECO_IN=$(FLOW_OUT)/eco_core.odb ECO_OUT=$@ \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_cfg_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_cfg_FF.log; exit 1)
+	cat $(FLOW_OUT)/eco_core_SS_FF.txt $(FLOW_OUT)/eco_cfg_FF.txt
+
+# Fillers
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/eco.odb FORCE
+	@scripts/stamp.sh $@ $< flow/fill.tcl
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
+	$(OPENROAD) flow/fill.tcl > $(FLOW_OUT)/fill.log 2>&1 || (tail -20 $(FLOW_OUT)/fill.log; exit 1)
 
 # GDS
 # The kit ships no layout for its three memory macros, so their cells stay empty.
@@ -186,6 +207,15 @@ $(FLOW_OUT)/ir.stamp: $(FLOW_OUT)/place.odb FORCE
 $(FLOW_OUT)/ir.log: $(FLOW_OUT)/ir.stamp
 	$(OPENROAD) flow/ir.tcl > $(FLOW_OUT)/ir.tmp 2>&1 || (tail -20 $(FLOW_OUT)/ir.tmp; exit 1)
 	mv $(FLOW_OUT)/ir.tmp $@
+	grep -E "PSM|Worstcase|Average" $@
+
+# The same estimate on the routed database, with the tree and extracted wires, to set
+# beside sign-off's ir check
+ir-routed: $(FLOW_OUT)/ir_routed.log
+
+$(FLOW_OUT)/ir_routed.log: $(FLOW_OUT)/route.odb flow/ir.tcl
+	IR_DB=$(FLOW_OUT)/route.odb IR_TAG=routed $(OPENROAD) flow/ir.tcl > $(FLOW_OUT)/ir_routed.tmp 2>&1 || (tail -20 $(FLOW_OUT)/ir_routed.tmp; exit 1)
+	mv $(FLOW_OUT)/ir_routed.tmp $@
 	grep -E "PSM|Worstcase|Average" $@
 
 # CI: the legalized global placement with its stitched chains against the floorplan and

@@ -14,11 +14,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Capacity
-# M2 and M3 keep a quarter of their tracks for pin access. Above them a sixth is kept:
-# most of the overflow left in run r07 was horizontal, over the tall macros, where M6 is
-# the only free horizontal layer.
+# M2 and M3 keep a quarter of their tracks for pin access. Above them a tenth is kept.
+# With a sixth, the first route of run r15 left 42 overflows (M6 18, M4 10, M2 9), in
+# short horizontal runs at the south edge of the west dependents macro's halo (y 53 um,
+# x 120 to 128 um), at x 131 um, y 32 to 36 um and at x 182 um, each over by one to
+# three tracks; with a tenth the same database routed with none (trial on r15's hold
+# stage database).
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # West pins
 # The floorplan draws them 24 nm long on M4, too short for the router's vias, so they are
@@ -55,6 +58,18 @@ set_wire_rc -clock -layer M5
 # dependents macro. Pin access is left to the detailed router, since it took 10 minutes
 # here.
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/grt_congestion.rpt -verbose
+
+# Clock balance on the global routes
+# The tree stage balanced the slices on placement parasitics to within 24 ps. On the
+# global routes of run r16 their means spread from 409.5 to 511.7 ps at SS, the slices
+# west of the middle late and those east of it early, and the worst setup path after
+# repair (-99.5 ps) lost 132 ps to that skew. The slice and configuration-gate balance
+# of the tree stage (flow/cts_balance.tcl) is therefore run again here, on the routes.
+estimate_parasitics -global_routing
+set balance_routes 1
+set balance_report $out/grt_balance.txt
+set balance_prefix route_balance
+source [file join [file dirname [info script]] cts_balance.tcl]
 
 # Repair on global-route parasitics
 # On the same database the placement estimate read -61.5 ps of setup and the global

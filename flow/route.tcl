@@ -1,4 +1,4 @@
-# Detailed routing and filler cells
+# Detailed routing; the ECO stage (flow/eco.tcl) and the fillers (flow/fill.tcl) follow
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/grt.odb
 
@@ -20,17 +20,4 @@ while {[check_antennas] && $antenna_rounds < 3} {
 check_antennas -report_file $out/route_antennas.rpt
 puts "Antenna repair rounds after detailed routing: $antenna_rounds"
 
-write_db $out/route_unfilled.odb
-
-# Filler cells
-# The kit's fillers carry only the supply rails, so they go in after routing. Each gap
-# takes a filler of its neighbours' threshold flavour (DPL-0050 with LVT fillers alone).
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-write_db $out/route.odb
-write_def $out/route.def
+write_db $out/routed.odb

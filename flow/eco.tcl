@@ -1,0 +1,86 @@
+# Hold repair on the routed database (ECO), one clock scope and corner set a session
+# The routed wires are extracted, hold is repaired with the same scopes as the hold stage
+# (flow/hold.tcl: clk_cfg's paths apart, since with SS and FF in one session OpenSTA gives
+# that divided clock the SS latency at FF as well), and only the nets that the repair
+# changed are routed again: their wires are taken off, the global routes are updated
+# incrementally and the detailed router completes them around the wires left in place.
+# Setup is not repaired here; the stage reports it, before and after.
+set corners $::env(ECO_CORNERS)
+set scope $::env(ECO_SCOPE)
+source [file join [file dirname [info script]] tct_setup.tcl]
+read_db $::env(ECO_IN)
+set clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+if {$scope eq "core"} {
+  set_false_path -hold -from [get_clocks clk_cfg]
+  set_false_path -hold -to [get_clocks clk_cfg]
+} elseif {$scope eq "cfg"} {
+  set others [get_clocks {clk_core tck}]
+  set_false_path -hold -from $others -to $others
+} else {
+  error "ECO_SCOPE must be core or cfg, not $scope"
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+if {[lsearch $corners SS] >= 0} {
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
+
+set block [ord::get_db_block]
+set label "${scope}_[join $corners _]"
+set file [open $out/eco_$label.txt w]
+proc figures {} {
+  format "worst hold %.1f ps, total negative hold %.1f ps, worst setup %.1f ps, total negative setup %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}
+
+# Each net's terminals before the repair, to find the nets that it changes
+proc net_terminals {} {
+  set terminals [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts $file "ECO scope $scope, corners $corners, on extracted parasitics"
+puts $file "  before: [figures]"
+set instances_before [llength [$block getInsts]]
+set before [net_terminals]
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_utilization 65
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $net
+  }
+}
+set added [expr {[llength [$block getInsts]] - $instances_before}]
+puts $file "  instances added: $added, nets changed: [llength $changed]"
+
+if {[llength $changed]} {
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $out/eco_${label}_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+puts $file "  after:  [figures]"
+close $file
+write_db $::env(ECO_OUT)
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $out/eco_$label.rpt
