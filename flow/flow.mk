@@ -118,8 +118,16 @@ $(FLOW_OUT)/hold.odb: $(FLOW_OUT)/hold.stamp
 	  $(OPENROAD) flow/hold.tcl > $(FLOW_OUT)/hold_cfg_SS.log 2>&1 || (tail -20 $(FLOW_OUT)/hold_cfg_SS.log; exit 1)
 	cat $(FLOW_OUT)/hold_core_SS_FF.txt $(FLOW_OUT)/hold_cfg_FF.txt $(FLOW_OUT)/hold_cfg_SS.txt
 
-# Global routing and repair on its parasitics
-$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/hold.odb FORCE
+# Global routing and the clock balance on its routes, then repair on its parasitics
+$(FLOW_OUT)/grt_route.stamp: $(FLOW_OUT)/hold.odb FORCE
+	@scripts/stamp.sh $@ $< flow/grt_route.tcl flow/cts_balance.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/grt_route.odb: $(FLOW_OUT)/grt_route.stamp
+	$(OPENROAD) flow/grt_route.tcl > $(FLOW_OUT)/grt_route.log 2>&1 || (tail -20 $(FLOW_OUT)/grt_route.log; exit 1)
+	grep -A11 "Final congestion report" $(FLOW_OUT)/grt_route.log | tail -1
+	cat $(FLOW_OUT)/grt_balance.txt
+
+$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/grt_route.odb FORCE
 	@scripts/stamp.sh $@ $< flow/grt.tcl $(FLOW_SDC)
 
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.stamp
