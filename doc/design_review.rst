@@ -6,7 +6,7 @@ it and got only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan and the requirements added six more cases (S1 to S6), the protocol
 models found one (P1, with M1 the same case as S2), the flow's runs found
-F1 to F7, and the exception figures of the sign-off run on r07 gave C2. C1
+F1 to F10, and the exception figures of the sign-off run on r07 gave C2. C1
 and C5 are faults of CI and of the testbench rather than of the plan. The
 table gives each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the testbench's ``+test=``
@@ -159,8 +159,23 @@ runs.
    * - F7
      - The north macros stand between the sequencer slices over the west banks and the core in the middle. Over a macro only M6 runs east to west, and the nets between slice 1 and the core cross the west dependents macro there: 791 global-route overflows in r08, 692 of them over that macro.
      - high
-     - Not closed. Mirroring the macro (r08) moved its pins but not the crossing, and putting the shorter state memories in the outer columns (r09) moved the overflow to their west edge and tripled it. The specification now counts the east-west capacity at every cut (``flow/capacity.tcl``). The dependents macros stand 8.64 um below the north edge with a channel free of rows above each, four of the six M6 supply pairs across each are cut, and global routing runs 30 rounds of overflow repair. On global placements these took the overflow from 350 to 169; on r11's routes, with the channel but before the cut, 802 remain, over the west macro and along tag map 2 and lane 1 south of it.
-     - runs r07 to r12 (congestion pictures and the capacity table)
+     - Closed at the global-routing bar; detailed routing is open. Mirroring the macro (r08) moved its pins but not the crossing, and putting the shorter state memories in the outer columns (r09) moved the overflow to their west edge and tripled it. The specification counts the east-west capacity at every cut (``flow/capacity.tcl``). The dependents macros stand 8.64 um below the north edge with a channel free of rows above each, four of the six M6 supply pairs across each are cut, global routing runs 30 rounds of overflow repair, hold is repaired one corner set at a time (F8, about 3,700 hold instances instead of 11,800), and a tenth of M4 to M7 is held back instead of a sixth. The first global route of r16 leaves no overflow; r11 left 802 and r15, with a sixth held back, 42.
+     - runs r07 to r16 (congestion pictures and the capacity table); r16's first route
+   * - F8
+     - With SS and FF loaded in one session, OpenSTA gives clk_cfg, divided from clk_core by the configuration gate, the SS latency up to that gate at FF too. Hold into the clk_cfg registers then reads the fast data against a slow capture clock: -374.2 ps into ``axi_rdata[28]`` on r14's tree, where FF alone reads -118.1 ps and SS alone -199.4 ps. The flow repaired these figures, which sign-off, one corner at a time, does not see, and r11 took about 11,800 hold buffers.
+     - high
+     - Hold is a stage of its own (``flow/hold.tcl``): every path but clk_cfg's with both corners loaded, so that each buffer is judged against SS setup, then clk_cfg's paths at FF alone and at SS alone, with the hold buffers barred where SS is not loaded. The ECO stage on the routed database (``flow/eco.tcl``) repeats the scopes. A first trial at FF alone for every path took SS setup from -12.6 to -118.2 ps.
+     - run r15 (the hold stage's reports: 3,349, 342 and 0 instances, SS setup -14.5 ps after them)
+   * - F9
+     - The tree builder balances each copy of the configuration clock gate as if it were a flop with no tree below it. In r14 it put six delay buffers in front of slice 1's tree for the copy there, so the clk_cfg registers saw 665.7 ps at SS against clk_core's 475, and the slice balance, which counted them in slice 1, pushed every slice up to match.
+     - medium
+     - Each copy is fed by a buffer of its own beside its slice gate and the delay buffers on its old path go; the slice balance leaves the clk_cfg registers out and delays each copy on its own. A chain can only add delay, so the clk_cfg registers stay 43 to 56 ps behind clk_core on the routes (r17).
+     - runs r15 (flop mean 434.2 ps, 10 balance buffers instead of 67) and r17
+   * - F10
+     - The slices, balanced to within 24 ps on placement parasitics, spread from 409.5 to 511.7 ps at SS on r16's global routes, the west half late, and the worst setup path after repair lost 132 ps to that skew.
+     - medium
+     - The slice and configuration-gate balance runs again on the global routes (``flow/grt_route.tcl``), each pass routed incrementally.
+     - run r17 (slice means 513.8 to 531.4 ps on the routes, setup after the stage -59.0 ps against r16's -99.5)
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

@@ -722,6 +722,12 @@ With the macros flush with the north edge, 389 tracks crossed the west one
 else. The channel over each dependents macro raises that to 810 tracks, and
 taking four of its six M6 supply pairs off (see Power) adds about 40 more.
 
+With all that, the first global route of run r15 still left 42 overflows,
+each one to three tracks over, at the south edge of the west dependents
+macro's halo and at two places in the middle of the strip. Since run r16
+global routing holds back a tenth of M4 to M7 instead of 15% (the table above
+counts 15%), and its first route leaves no overflow on any layer.
+
 Power
 -----
 

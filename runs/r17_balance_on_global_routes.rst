@@ -54,3 +54,33 @@ delay, so they stay there. The worst setup paths are now the merge network's
 event keys into the functional clock gates' enables (``event_key[75]`` into
 ``_134835_/ENA``, -59.0 ps) and the merge network's bank selection, the two
 classes that the RTL freeze expected to ask for a change.
+
+Sign-off checks on the global-routed database
+---------------------------------------------
+
+``signoff run --only gatesim,equiv,structure,crossings,placement,macros,grid,size
+-D stage=grt`` on r17's ``grt.odb`` (four jobs):
+
+=========== =============== ===================================================
+check       result          what it read
+=========== =============== ===================================================
+gatesim     24 of 24 pass   the bench's runs on the global-routed netlist with
+                            the macro models, the ``tap`` run's March C- BIST
+                            of all twelve macros and its planted defects
+                            included (487 s)
+equiv       6 of 6 pass     the netlist against the RTL, with scan_en and
+                            scan_mode at 0
+structure   7 of 7 pass     the two listed constant outputs and 22 listed
+                            unread inputs
+crossings   14 of 14 pass
+placement   4 of 4 pass
+macros      15 of 15 pass
+size        2 of 2 pass     74,653 synthesized cells
+grid        6 of 7          12,658 supply pins of cells added after the grid
+                            (tree, repairs, hold buffers) are on no net; the
+                            fill stage's global_connect ties them, so this
+                            database is not the one that can pass
+=========== =============== ===================================================
+
+The routed database has not been judged: power, IR, timing, DRC and LVS need
+detailed routing.

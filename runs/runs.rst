@@ -24,6 +24,9 @@ r11   d8c46d3 global route  94,110  -275.4   -92,305.4  -6.2      802      .    
 r12   5bdacef clock tree    .       -87.5    -2,270.2   .         42       .      394.2 x 78.84 um
 r13   b8eb111 clock tree    82,666  -23.7    -199.1     -174.3    .        .      405.0 x 81.0 um
 r14   30ed2c6 clock tree    77,386  -72.7    -747.8     -233.7    .        .      394.2 x 78.84 um
+r15   283181b global route  81,753  -706.5   -153,597.7 +10.0     42       .      394.2 x 78.84 um
+r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        10,329 394.2 x 78.84 um
+r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .      394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -74,6 +77,19 @@ r14   30ed2c6 clock tree    77,386  -72.7    -747.8     -233.7    .        .    
 - r14: the changes of r11 to r13 together, run to the tree; the slices
   within 18.4 ps, the worst setup path the merge network's oldest-stamp
   selection (:doc:`r14_all_changes_to_the_tree`). Hold is before hold repair.
+- r15: the configuration gates fed beside their slice gates, the macro
+  clocks one tree level up, and hold repaired in a stage of its own, one
+  clock scope and corner set a session, since with SS and FF loaded together
+  the timer mixes the corners on clk_cfg; 3,691 hold instances where r11 put
+  in about 11,800, and the first route leaves 42 overflows
+  (:doc:`r15_clock_fixes_and_hold_by_corner`). WNS and TNS were read in a
+  session of their own on the stage's database.
+- r16: a tenth of M4 to M7 held back in global routing instead of a sixth;
+  no overflow at the first route (:doc:`r16_zero_overflow_and_detailed_route`).
+  Timing and cells are at the end of the global-routing stage; DRC is the
+  detailed router's violation count after round 5, with the run not ended.
+- r17: the slices balanced again on the global routes, from r16's hold-stage
+  database (:doc:`r17_balance_on_global_routes`).
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

@@ -1,5 +1,7 @@
 # Global-route overflow picture from the router's congestion report, drawn in KLayout:
 # klayout -zz -r scripts/congestion_image.py -rd report=REPORT -rd picture=PNG -rd width=W -rd height=H
+# With -rd markers=1 the report is the detailed router's violation report, and each
+# violation counts one.
 import re
 import pya
 
@@ -9,12 +11,19 @@ rows = int(float(height) / pitch) + 1
 overflow = [0.0] * (columns * rows)
 
 # Each entry gives a grid cell's box and its overflow, horizontal and vertical alike
+try:
+    markers
+except NameError:
+    markers = "0"
 entry = None
 with open(report) as file:
     for line in file:
         match = re.search(r"overflow:(\d+)", line)
         if match:
             entry = int(match.group(1))
+            continue
+        if markers == "1" and line.startswith("violation type"):
+            entry = 1
             continue
         match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
         if match and entry is not None:
@@ -37,4 +46,4 @@ grid.max_value = 1.0
 view.insert_image(grid)
 view.zoom_fit()
 view.save_image(picture, 3000, 640)
-print("overflow %d in %d of %d cells of %.0f um, white at %d" % (sum(overflow), len(levels), columns * rows, pitch, top))
+print(("violations" if markers == "1" else "overflow") + " %d in %d of %d cells of %.0f um, white at %d" % (sum(overflow), len(levels), columns * rows, pitch, top))
