@@ -12,6 +12,23 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 
+# Placement padding of the many-input cells
+# r16's detailed routing stalled at 9,312 violations after round 6, nearly all of them
+# at two patches of the commit path's selection logic in the north band, where OA22x2,
+# AND4x1 and OA33x2 cells abut row after row and M2 and M3 cannot reach all their pins.
+# Every legalization therefore keeps one free site on each side of the kit's cells with
+# four or more inputs that the commit path uses most (about 12,000 cells, 350 um2 more
+# room at the cells' height).
+set padded_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(OA22x2|OA33x2|OA222x2|AO22x1|AO22x2|AO33x2|AO222x2|AND4x1|AND4x2|AND5x1|AND5x2|OAI22x1|AOI22x1)_ASAP7_75t_(L|R|SL)$} [$master getName]]} {
+      lappend padded_cells [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
 # Timing views of all three flavours, at the slow corner unless a stage asks for others.
 # The macros have one view, read at every corner.
 if {![info exists corners]} {
