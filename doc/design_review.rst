@@ -6,7 +6,7 @@ it and got only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan and the requirements added six more cases (S1 to S6), the protocol
 models found one (P1, with M1 the same case as S2), the flow's runs found
-F1 to F10, and the exception figures of the sign-off run on r07 gave C2. C1
+F1 to F11, and the exception figures of the sign-off run on r07 gave C2. C1
 and C5 are faults of CI and of the testbench rather than of the plan. The
 table gives each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the testbench's ``+test=``
@@ -176,6 +176,11 @@ runs.
      - medium
      - The slice and configuration-gate balance runs again on the global routes (``flow/grt_route.tcl``), each pass routed incrementally.
      - run r17 (slice means 513.8 to 531.4 ps on the routes, setup after the stage -59.0 ps against r16's -99.5)
+   * - F11
+     - Detailed routing at the 5:1 outline stalls at the commit path's wide selection logic. r16 routed globally without overflow, but its detailed router went from 73,828 violations to 9,312 in seven rounds, gaining a tenth a round at the end, and 9,450 of the 10,329 left after round 5 stood in two patches of the north band (x 40 to 60 and 105 to 120 um), where OA22x2, AND4x1 and OA33x2 cells abut row after row at 55% density.
+     - high
+     - Not closed. Every legalization keeps one free site on each side of the kit's cells with four or more inputs that the commit path uses most (``flow/tct_setup.tcl``).
+     - run r16 (the router's report after round 5 and its picture); r18 has not been routed
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

@@ -42,7 +42,8 @@ Detailed route
 The detailed router runs to its own limit on rounds (``flow/route.tcl``), on
 eight threads. It held up to 35 GB of the machine's 47, so no second
 detailed route can run beside it. The first round took 30 minutes, the next
-about 15 to 20 each. It had not ended when this record was written:
+about 15 to 20 each. After round 6 it gained only a tenth a round, and it
+was stopped there, before any database was written:
 
 ====== ============
 round  violations
@@ -53,6 +54,7 @@ round  violations
 3      15,749
 4      12,001
 5      10,329
+6      9,312
 ====== ============
 
 The report after round 5 (``route_drc.rpt-5.rpt``) puts 9,450 of the 10,329
@@ -73,5 +75,6 @@ picture shows the violations in cells of 2 um, white at 249 or more:
 
 .. image:: img/r16_route_round5.png
 
-Padding the many-input cells in placement, or a lower density for the
-commit path's fence, would spread those pins; neither has been tried.
+r18 gives the many-input cells one free site on each side in every
+legalization (``flow/tct_setup.tcl``) and runs the flow again from the
+floorplan.

@@ -25,7 +25,7 @@ r12   5bdacef clock tree    .       -87.5    -2,270.2   .         42       .    
 r13   b8eb111 clock tree    82,666  -23.7    -199.1     -174.3    .        .      405.0 x 81.0 um
 r14   30ed2c6 clock tree    77,386  -72.7    -747.8     -233.7    .        .      394.2 x 78.84 um
 r15   283181b global route  81,753  -706.5   -153,597.7 +10.0     42       .      394.2 x 78.84 um
-r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        10,329 394.2 x 78.84 um
+r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        9,312  394.2 x 78.84 um
 r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .      394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
@@ -87,7 +87,7 @@ r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .    
 - r16: a tenth of M4 to M7 held back in global routing instead of a sixth;
   no overflow at the first route (:doc:`r16_zero_overflow_and_detailed_route`).
   Timing and cells are at the end of the global-routing stage; DRC is the
-  detailed router's violation count after round 5, with the run not ended.
+  detailed router's violation count after round 6, where the run was stopped.
 - r17: the slices balanced again on the global routes, from r16's hold-stage
   database (:doc:`r17_balance_on_global_routes`).
 

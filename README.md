@@ -33,11 +33,14 @@ overflow, which closes design review F7 at its bar. At the end of the
 global-routing stage, r17 reads -59.0 ps of setup (TNS -3,251.2 ps) and
 +11.7 ps of hold at SS on global-route parasitics, with 81,338 cells. Its
 worst paths are the merge network's event keys into the functional clock
-gates' enables. r16's detailed routing, the first at this outline, had not ended when this
-was written: 73,828 violations after its first round and 10,329 after its
-sixth, nearly all of them at two patches of the commit path's wide selection
-logic in the north band (`runs/r16_zero_overflow_and_detailed_route.rst`).
-r17's global routes, the better of the two, have not been routed in detail.
+gates' enables. r16's detailed routing, the first at this outline, went from 73,828
+violations after its first round to 9,312 after its seventh, nearly all of
+them at two patches of the commit path's wide selection logic in the north
+band, and was stopped there, since it gained only a tenth a round
+(`runs/r16_zero_overflow_and_detailed_route.rst`). r18, which pads those
+many-input cells in every legalization, was started from the floorplan and
+had not reached global routing when this was written. r17's global routes
+have not been routed in detail.
 r17's global-routed netlist passes sign-off's gate-level simulation (24 of
 24 runs, with the `tap` run's March C- BIST of all twelve macros and its
 planted defects) and its equivalence check.
@@ -68,7 +71,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
 | memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, and on r17's global-routed netlist at the 5:1 outline (`signoff run --only gatesim -D stage=grt`, 487 s). No netlist of this outline is final yet | r07 routed; r17 global route | met on r07; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. r16 (5:1 outline, routing not ended): 10,329 router violations after round 5. The kit has no antenna rules | r07 routed, `make signoff`; r16 detailed route | missed |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. r16 (5:1 outline, routing stopped): 9,312 router violations after round 6. The kit has no antenna rules | r07 routed, `make signoff`; r16 detailed route | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
