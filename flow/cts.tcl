@@ -2,7 +2,6 @@
 set corners {SS FF}
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/place.odb
-pad_many_input_cells
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -2,7 +2,6 @@
 # Hold is repaired at both corners before global routing.
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/cts_tree.odb
-pad_many_input_cells
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

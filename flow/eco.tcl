@@ -9,7 +9,6 @@ set corners $::env(ECO_CORNERS)
 set scope $::env(ECO_SCOPE)
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $::env(ECO_IN)
-pad_many_input_cells
 set clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl

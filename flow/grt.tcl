@@ -4,7 +4,6 @@
 # routes come from the global-routing stage's database (flow/grt_route.tcl).
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/grt_route.odb
-pad_many_input_cells
 set clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl

@@ -4,7 +4,6 @@
 # with EST-0104 (inconsistent parasitics state, run r17, first trial).
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/hold.odb
-pad_many_input_cells
 set clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl

@@ -16,7 +16,6 @@ set corners $::env(HOLD_CORNERS)
 set scope $::env(HOLD_SCOPE)
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $::env(HOLD_IN)
-pad_many_input_cells
 set clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl

@@ -1,7 +1,6 @@
 # Electrical and timing repair on the legalized global placement, at the slow corner
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/stitch.odb
-pad_many_input_cells
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

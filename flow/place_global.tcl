@@ -1,7 +1,6 @@
 # Global placement in unit fences, then legalization
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/pdn.odb
-pad_many_input_cells
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 

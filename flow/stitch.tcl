@@ -1,7 +1,6 @@
 # Scan slices, slice clock gates and chain stitching on the legalized global placement
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $out/global.odb
-pad_many_input_cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -12,30 +12,6 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Placement padding of the many-input cells
-# r16's detailed routing stalled at 9,312 violations after round 6, nearly all of them
-# at two patches of the commit path's selection logic in the north band, where OA22x2,
-# AND4x1 and OA33x2 cells abut row after row and M2 and M3 cannot reach all their pins.
-# Every legalization therefore keeps one free site on each side of the kit's cells with
-# four or more inputs that the commit path uses most (about 12,000 cells, 350 um2 more
-# room at the cells' height). Set here, before read_db, the padding crashed the
-# legalizer of the stitch stage (segmentation fault in dpl::Padding::padLeft, in CI), so
-# each stage that legalizes calls this after its read_db.
-proc pad_many_input_cells {} {
-  set masters {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp {^(OA22x2|OA33x2|OA222x2|AO22x1|AO22x2|AO33x2|AO222x2|AND4x1|AND4x2|AND5x1|AND5x2|OAI22x1|AOI22x1)_ASAP7_75t_(L|R|SL)$} [$master getName]]} {
-        lappend masters [$master getName]
-      }
-    }
-  }
-  if {[llength $masters] != 39} {
-    error "expected 39 masters to pad, found [llength $masters]"
-  }
-  set_placement_padding -masters $masters -left 1 -right 1
-}
-
 # Timing views of all three flavours, at the slow corner unless a stage asks for others.
 # The macros have one view, read at every corner.
 if {![info exists corners]} {
