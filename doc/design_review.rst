@@ -179,8 +179,8 @@ runs.
    * - F11
      - Detailed routing at the 5:1 outline stalls at the commit path's wide selection logic. r16 routed globally without overflow, but its detailed router went from 73,828 violations to 9,312 in seven rounds, gaining a tenth a round at the end, and 9,450 of the 10,329 left after round 5 stood in two patches of the north band (x 40 to 60 and 105 to 120 um), where OA22x2, AND4x1 and OA33x2 cells abut row after row at 55% density.
      - high
-     - Not closed. Every legalization keeps one free site on each side of the kit's cells with four or more inputs that the commit path uses most (``flow/tct_setup.tcl``).
-     - run r16 (the router's report after round 5 and its picture); r18 has not been routed
+     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again.
+     - run r16 (the router's report after round 5 and its picture); run r18
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

@@ -75,6 +75,6 @@ picture shows the violations in cells of 2 um, white at 249 or more:
 
 .. image:: img/r16_route_round5.png
 
-r18 gives the many-input cells one free site on each side in every
-legalization (``flow/tct_setup.tcl``) and runs the flow again from the
-floorplan.
+r18 tried to give the many-input cells one free site on each side in every
+legalization; the legalizer crashed in the unit fences, and the padding was
+taken out again.

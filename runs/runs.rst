@@ -27,6 +27,7 @@ r14   30ed2c6 clock tree    77,386  -72.7    -747.8     -233.7    .        .    
 r15   283181b global route  81,753  -706.5   -153,597.7 +10.0     42       .      394.2 x 78.84 um
 r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        9,312  394.2 x 78.84 um
 r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .      394.2 x 78.84 um
+r18   e4cf8ad floorplan     .       .        .          .         .        .      394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -90,6 +91,9 @@ r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .    
   detailed router's violation count after round 6, where the run was stopped.
 - r17: the slices balanced again on the global routes, from r16's hold-stage
   database (:doc:`r17_balance_on_global_routes`).
+- r18: the many-input cells padded in every legalization; the legalizer
+  crashed in the unit fences, so the padding was taken out again and the run
+  has no figures (:doc:`r18_padded_selection_logic`).
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

@@ -37,10 +37,10 @@ gates' enables. r16's detailed routing, the first at this outline, went from 73,
 violations after its first round to 9,312 after its seventh, nearly all of
 them at two patches of the commit path's wide selection logic in the north
 band, and was stopped there, since it gained only a tenth a round
-(`runs/r16_zero_overflow_and_detailed_route.rst`). r18, which pads those
-many-input cells in every legalization, was started from the floorplan and
-had not reached global routing when this was written. r17's global routes
-have not been routed in detail.
+(`runs/r16_zero_overflow_and_detailed_route.rst`). Padding those many-input
+cells in every legalization (r18) crashed the legalizer in the unit fences
+and was taken out again. r17's global routes have not been routed in
+detail.
 r17's global-routed netlist passes sign-off's gate-level simulation (24 of
 24 runs, with the `tap` run's March C- BIST of all twelve macros and its
 planted defects) and its equivalence check.
