@@ -20,8 +20,8 @@ outline of the limits (394.2 x 78.84 um) has finished detailed routing yet,
 so every sign-off figure below is still r07's. Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
-Runs r15 to r17 (`runs/runs.rst`) fixed three flow faults found on r14's
-tree. The timer mixed the SS and FF corners on the divided clk_cfg when both
+Runs r15 to r17 (`runs/runs.rst`) fixed three faults in the flow's clock and
+hold steps. The timer mixed the SS and FF corners on the divided clk_cfg when both
 were loaded, so the flow repaired hold that sign-off does not see; hold is
 now repaired in a stage of its own, one clock scope and corner set per
 session, with about 3,700 instances where r11 took 11,800 (design review F8).
@@ -40,8 +40,7 @@ band, and was stopped there, since it gained only a tenth a round
 (`runs/r16_zero_overflow_and_detailed_route.rst`). Padding those many-input
 cells in every legalization (r18) crashed the legalizer in the unit fences
 and was taken out again. r17's global routes have not been routed in
-detail.
-r17's global-routed netlist passes sign-off's gate-level simulation (24 of
+detail. r17's global-routed netlist passes sign-off's gate-level simulation (24 of
 24 runs, with the `tap` run's March C- BIST of all twelve macros and its
 planted defects) and its equivalence check.
 
