@@ -3,7 +3,7 @@
 # its inputs changes (scripts/stamp.sh), not when a date does.
 
 FLOW_OUT := build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 FLOW_RTL := rtl/tct_pkg.sv $(filter-out rtl/tct_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_MODES := func shift capture mbist

@@ -6,16 +6,11 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Fences off
-# The fences only steer global placement. Repair buffers join no group, so with the
-# fences in place the legalizer would have to carry them out of the unit they serve.
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+
+# The fences were taken off in the stitch stage, before its legalization.
+if {[llength [$block getRegions]]} {
+  error "place: [llength [$block getRegions]] fence regions left in stitch.odb"
 }
 
 # Tie cells

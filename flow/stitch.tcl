@@ -358,6 +358,21 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 }
 close $file
 
+# Fences off
+# The fences only steer global placement. The gate copies above join no group, so with
+# the fences still in place the legalizer carried every copy out of its slice's fence
+# to the nearest free rows, along the fences' north edges, and pushed the cells there
+# further north. In run r16 that packed the rows just above slices 0 and 1 to 75-89%
+# of their area and 24-30 pins per um2, where nine tenths of detailed routing's
+# violations stood (design review F11). With the fences gone, each copy is legalized
+# beside the loads it was put among.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Legalization
 source $platform/setRC.tcl
 detailed_placement
