@@ -1,10 +1,12 @@
-# Hold repair on the routed database (ECO), one clock scope and corner set a session
-# The routed wires are extracted, hold is repaired with the same scopes as the hold stage
-# (flow/hold.tcl: clk_cfg's paths apart, since with SS and FF in one session OpenSTA gives
-# that divided clock the SS latency at FF as well), and only the nets that the repair
-# changed are routed again: their wires are taken off, the global routes are updated
-# incrementally and the detailed router completes them around the wires left in place.
-# Setup is not repaired here; the stage reports it, before and after.
+# Timing repair on the routed database (ECO), one clock scope and corner set a session
+# The routed wires are extracted, and setup and then hold are repaired with the same scopes
+# as the hold stage (flow/hold.tcl: clk_cfg's paths apart, since with SS and FF in one
+# session OpenSTA gives that divided clock the SS latency at FF as well). Setup is repaired
+# only in the sessions that load SS (ECO_SETUP=1). Only the nets that the repair changed
+# are routed again: their wires are taken off, the global routes are updated incrementally
+# and the detailed router completes them around the wires left in place. A net counts as
+# changed when its terminals change, or when the legalizer moved or resized a cell on it,
+# since its wires would then miss the pins.
 set corners $::env(ECO_CORNERS)
 set scope $::env(ECO_SCOPE)
 source [file join [file dirname [info script]] tct_setup.tcl]
@@ -54,22 +56,46 @@ puts $file "ECO scope $scope, corners $corners, on extracted parasitics"
 puts $file "  before: [figures]"
 set instances_before [llength [$block getInsts]]
 set before [net_terminals]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
 
 global_route -start_incremental
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 65
+  puts $file "  after setup repair, before legalization: [figures]"
+}
 repair_timing -hold -hold_margin 5 -max_utilization 65
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    dict set moved $name 1
+  }
+}
 set changed {}
 foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  set touched [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $moved [lindex $pin 0]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
     lappend changed $net
   }
 }
 set added [expr {[llength [$block getInsts]] - $instances_before}]
-puts $file "  instances added: $added, nets changed: [llength $changed]"
+puts $file "  instances added: $added, moved or resized: [dict size $moved], nets changed: [llength $changed]"
 
 if {[llength $changed]} {
   foreach net $changed {

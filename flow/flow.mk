@@ -142,13 +142,13 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/route.log | tail -2
 
-# ECO on the routed database: hold on extracted wires, all but clk_cfg's paths at SS and
-# FF together, then clk_cfg's paths at FF alone (flow/eco.tcl)
+# ECO on the routed database: setup and hold on extracted wires, all but clk_cfg's paths
+# at SS and FF together, then clk_cfg's paths (hold) at FF alone (flow/eco.tcl)
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/routed.odb FORCE
 	@scripts/stamp.sh $@ $< flow/eco.tcl flow/tct_setup.tcl $(FLOW_SDC)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
-	ECO_SCOPE=core ECO_CORNERS="SS FF" ECO_IN=$(FLOW_OUT)/routed.odb ECO_OUT=$(FLOW_OUT)/eco_core.odb \
+	ECO_SCOPE=core ECO_CORNERS="SS FF" ECO_SETUP=1 ECO_IN=$(FLOW_OUT)/routed.odb ECO_OUT=$(FLOW_OUT)/eco_core.odb \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_core.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_core.log; exit 1)
 	ECO_SCOPE=cfg ECO_CORNERS=FF ECO_IN=$(FLOW_OUT)/eco_core.odb ECO_OUT=$@ \
 	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_cfg_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_cfg_FF.log; exit 1)
