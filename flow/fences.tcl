@@ -7,11 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Units by register name
+# Synthesis names the merge network's oldest-stamp output registers after the event
+# path's nets (u_event_path.merge_oldest and merge_valid), so the merge pattern names them
+# too. Left free in the global placement of r14, which r15 to r19 reuse, one of them stood
+# at x 61 um, 110 um west of the rest,
+# and its path from the east tag map read -103.9 ps on r19's global routes.
 # Each pattern names the registers of one unit, with brackets written as parentheses
 # so that string match takes them literally. The first pattern that matches wins.
 set unit_patterns {
   west   {u_regs.* u_tap.* u_mbist.* u_clock_reset.phase* u_clock_reset.scan_enable* u_clock_reset.*cfg*}
-  merge  {u_event_path.u_merge_banks.u_merge.*}
+  merge  {u_event_path.u_merge_banks.u_merge.* u_event_path.merge_*}
   bank0  {u_event_path.u_merge_banks.g_bank(0).*}
   bank1  {u_event_path.u_merge_banks.g_bank(1).*}
   bank2  {u_event_path.u_merge_banks.g_bank(2).*}
