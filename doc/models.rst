@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Persist ordering is the block's main job, so we check it with two Murphi
+Persist ordering is the block's main job, so it is checked with two Murphi
 models before the RTL of the lanes, merge network, banks and sequencer is
 written. ``model/messages.m`` describes the requesters, the channel links, the
 mesh stop and the block at transaction level. ``model/pipeline.m`` describes

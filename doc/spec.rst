@@ -12,7 +12,7 @@ durable and every transaction it depends on has committed, tells the
 requester when the commit record itself is durable, and frees the ID once the
 data persists have drained.
 
-We follow the two-counter release-consistency scheme of "Scalability of
+The block follows the two-counter release-consistency scheme of "Scalability of
 Relaxed Consistency Models in NoC based Multicore Architectures" (section
 5.3): each ID keeps one counter of outstanding log persists and one of
 outstanding data persists, and a commit is a release that waits for the first
@@ -101,7 +101,7 @@ t+13  ``n_crec`` output register, sampled by the mesh stop at t+14
 ===== ================================================================================
 
 The tag-map macro has only a typical-corner view, with 218 ps from clock to
-output, so we derate it by 10% and give its read data the whole of the cycle
+output, so timing derates it by 10% and give its read data the whole of the cycle
 from t+1 to t+2, including the wire to the head buffer in the middle of the
 strip.
 
@@ -124,9 +124,9 @@ Sizes and margins
 
 Lane credits and FIFO depth. A pair sampled at edge t leaves the lane at t+2
 at the earliest, its credit pulse is registered at that edge, and the
-partner samples it at t+3 and can send a pair that we sample at t+4. A credit
+partner samples it at t+3 and can send a pair that the block samples at t+4. A credit
 therefore comes round in four cycles, and four credits keep a link at one
-pair a cycle. We give eight, so that a lane rides out four cycles of merge
+pair a cycle. A lane gives eight, so that a lane rides out four cycles of merge
 stall without slowing the link. All eight pairs can be inside the lane at
 once, so the FIFO holds eight.
 
@@ -371,7 +371,8 @@ fakeregfile_128x64 2     dependents rows        masked write (one bit, or a whol
 
 Every macro sits behind a wrapper that holds its BIST multiplexer and the
 BIST compare, so only one fail bit per macro crosses the strip. The kit ships
-no usable behavioural model of these three macros, so we wrote our own from
+no usable behavioural model of these three macros, so the project has its own,
+written from
 their Liberty pin lists, with a one-cycle synchronous read and per-bit write
 masks. Their timing views are typical-only, so timing derates them by 10%.
 

@@ -23,7 +23,7 @@ area (um2, macros)  12,963       13,631
 
 The area script gave 16% more cells and 5% more area. Its ``buffer -c`` and
 sizing steps add the buffers that the speed script leaves to placement, and
-the mapping itself saved little, so the duplication we suspected is not where
+the mapping itself saved little, so the suspected duplication is not where
 the cells are. The flow keeps the speed script. The run stopped at synthesis,
 so no placement or timing figure exists for the area netlist.
 

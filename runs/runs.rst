@@ -28,6 +28,8 @@ r15   283181b global route  81,753  -706.5   -153,597.7 +10.0     42       .    
 r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        9,312  394.2 x 78.84 um
 r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .      394.2 x 78.84 um
 r18   e4cf8ad floorplan     .       .        .          .         .        .      394.2 x 78.84 um
+r19   74fa7d7 detail route  81,520  -103.9   -1,839.9   +17.7     0        5,366  394.2 x 78.84 um
+r20   0eb7dfd detail route  81,169  -5.8     -28.2      +13.5     0        R20DRC 394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -94,6 +96,14 @@ r18   e4cf8ad floorplan     .       .        .          .         .        .    
 - r18: the many-input cells padded in every legalization; the legalizer
   crashed in the unit fences, so the padding was taken out again and the run
   has no figures (:doc:`r18_padded_selection_logic`).
+- r19: the fences taken off before the stitch stage legalizes the clock-gate
+  copies, from r14's global placement; detailed routing stopped after round
+  10 at 5,366 violations, still gaining (:doc:`r19_fences_off_before_stitching`).
+  Timing and cells are at the end of the global-routing stage.
+- r20: the merge network's oldest-stamp registers in the merge fence, from
+  global placement on (:doc:`r20_oldest_stamp_in_the_merge_fence`). Timing and
+  cells are at the end of the global-routing stage; DRC is the detailed
+  router's count after the last round run.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

@@ -1,0 +1,62 @@
+r20: the oldest-stamp registers in the merge fence
+==================================================
+
+r20 starts from r19's power grid (the databases up to ``pdn.odb`` were
+copied; synthesis, floorplan, scan insertion and the grid are unchanged)
+and runs global placement onwards with commit 0eb7dfd's fences, on three
+threads to the end of the global-routing stage, while r19's detailed router
+held twelve. Detailed routing then started on twelve threads.
+
+Cause
+-----
+
+r19's worst path at the end of global routing, -103.9 ps, ran from tag map
+7 at the east end into ``u_event_path.merge_oldest[0]``, which the placer
+had put at x 61 um while the other seven bits stood at x 168 to 171 um next
+to the merge network. Synthesis names the merge network's oldest-stamp
+output registers after the event path's nets (``u_event_path.merge_oldest``
+and ``merge_valid``), so no unit pattern of ``flow/fences.tcl`` matched them
+and global placement left them free; bit 0 followed its loads in the west
+slices. The other seven bits read -75.3 to -85.7 ps, and the merge network's
+``item_stamp`` registers -57.7 ps, since on the global routes the slice
+trees are balanced about 35 ps earlier than in r17 while the macro clocks
+stay where they were.
+
+Fix
+---
+
+The merge fence's pattern also names ``u_event_path.merge_*``.
+
+Results
+-------
+
+================================================ ================== ==================
+stage                                            r19                r20
+================================================ ================== ==================
+place: setup, TNS, hold (ps)                     +0.5, 0, -7.4      +1.8, 0, -7.5
+tree and its repair: setup, TNS (ps)             -28.9, -36.2       +0.2, 0
+slice means after the tree (ps)                  411.9 to 438.4     437.4 to 459.7
+port registers after the tree (ps)               north 390.9-453.7  north 419.7-464.3
+                                                 south 397.1-440.9  south 433.0-479.7
+hold instances (core SS+FF, cfg FF, cfg SS)      3,540, 395, 0      3,481, 317, 0
+SS setup after hold repair (ps)                  -31.6              -5.2
+first global route                               no overflow        no overflow
+wire length of the first route (um)              1,142,285          1,118,103
+slice means on the routes after the balance (ps) 478.3 to 496.4     466.7 to 494.9
+end of the global-routing stage: setup (ps)      -103.9             -5.8
+TNS (ps)                                         -1,839.9           -28.2
+hold (ps)                                        +17.7              +13.5
+cells (without 4,872 taps)                       81,520             81,169
+================================================ ================== ==================
+
+Ten endpoints remain below zero at the end of the stage: a functional clock
+gate's enable (``_134835__slice19_1``, -5.8 ps, and the gating check of
+``_134835_``, -5.2 ps), six entries of the merge network's head buffer 6
+(-0.2 to -3.6 ps), and ``event_bank[5]`` and ``event_key[15]`` (-1.4 and
+-1.1 ps). The first global route uses 36.33% of the resources, 49.04% of M6
+and 46.73% of M2.
+
+Detailed routing ran on r20's global routes with the session's remaining
+time; its first rounds are in the runs table.
+
+.. image:: img/layout_small.png

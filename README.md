@@ -9,7 +9,7 @@ depends on has committed. It is one flat block, `copepod_tct`, in ASAP7 at
 1.0 GHz, with twelve SRAM macros, full scan in four staggered clock groups and
 memory BIST.
 
-![placed layout at the 5:1 outline, cell density with the twelve macros (run r11); no run at this outline is routed in detail yet](runs/img/layout_small.png)
+![placed layout at the 5:1 outline, cell density with the twelve macros (run r20); no run at this outline is routed in detail yet](runs/img/layout_small.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints,
 scan stitching, the clock tree and the flow to GDS are in place, and `make
@@ -20,29 +20,30 @@ outline of the limits (394.2 x 78.84 um) has finished detailed routing yet,
 so every sign-off figure below is still r07's. Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
-Runs r15 to r17 (`runs/runs.rst`) fixed three faults in the flow's clock and
-hold steps. The timer mixed the SS and FF corners on the divided clk_cfg when both
-were loaded, so the flow repaired hold that sign-off does not see; hold is
-now repaired in a stage of its own, one clock scope and corner set per
-session, with about 3,700 instances where r11 took 11,800 (design review F8).
-The tree builder had padded the configuration clock gates like flops (F9).
-The slices, balanced on placement parasitics, spread over 102 ps on the
-global routes, and they are now balanced again there (F10). With a tenth of
-M4 to M7 held back in global routing, the first global route of r16 leaves no
-overflow, which closes design review F7 at its bar. At the end of the
-global-routing stage, r17 reads -59.0 ps of setup (TNS -3,251.2 ps) and
-+11.7 ps of hold at SS on global-route parasitics, with 81,338 cells. Its
-worst paths are the merge network's event keys into the functional clock
-gates' enables. r16's detailed routing, the first at this outline, went from 73,828
-violations after its first round to 9,312 after its seventh, nearly all of
-them at two patches of the commit path's wide selection logic in the north
-band, and was stopped there, since it gained only a tenth a round
-(`runs/r16_zero_overflow_and_detailed_route.rst`). Padding those many-input
-cells in every legalization (r18) crashed the legalizer in the unit fences
-and was taken out again. r17's global routes have not been routed in
-detail. r17's global-routed netlist passes sign-off's gate-level simulation (24 of
-24 runs, with the `tap` run's March C- BIST of all twelve macros and its
-planted defects) and its equivalence check.
+Runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
+hold and placement steps. The timer mixed the SS and FF corners on the
+divided clk_cfg when both were loaded, so hold is now repaired in a stage of
+its own, one clock scope and corner set per session, with about 3,800
+instances where r11 took 11,800 (design review F8). The tree builder had
+padded the configuration clock gates like flops (F9), and the slices are
+balanced again on the global routes (F10). With a tenth of M4 to M7 held back
+in global routing, the first global routes of r16 to r20 leave no overflow
+(F7). The merge network's oldest-stamp registers had escaped its fence (F12):
+with them inside, r20 reads -5.8 ps of setup (TNS -28.2 ps) and +13.5 ps of
+hold at SS on global-route parasitics at the end of the global-routing
+stage, against r19's -103.9 ps, with 81,169 cells.
+
+Detailed routing at this outline has not yet run to the router's own limit.
+r16 was stopped after round 6 at 9,312 violations; r19, with the clock-gate
+copies no longer legalized inside the fences, was run to round 10 and
+reached 5,366, still gaining (31% in its last round), with the rest in two
+patches of the commit path's selection logic in the north band
+(`runs/r19_fences_off_before_stitching.rst`, F11). r20's detailed routing
+was started on its global routes and stopped at the end of the session
+(`runs/r20_oldest_stamp_in_the_merge_fence.rst`). r17's global-routed
+netlist passes sign-off's gate-level simulation (24 of 24 runs, with the
+`tap` run's March C- BIST of all twelve macros and its planted defects) and
+its equivalence check.
 
 ## Targets and results
 
@@ -57,20 +58,20 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | line and branch coverage | 90% each | 99.8% and 99.6% | sign-off coverage, bench of commit 159bca9 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, bench of commit bb06c14 | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +3.0 ps (TNS 0), ideal clocks, at the 5:1 outline | r11 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r17, SS, func view with the scan pins free): setup -59.0 ps (TNS -3,251.2 ps), hold +11.7 ps | r07 routed, `make signoff`; r17 global route | missed |
-| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r15, on placement parasitics at SS: slice means 424.2 to 448.1 ps, north port registers 398.7 to 451.6 ps (mean 430.1), south 423.1 to 466.2 ps (mean 437.5). On the global routes: slice means 409.5 to 511.7 ps in r16, 513.8 to 531.4 ps in r17 after the balance there | r07 routed, `make signoff`; r15 tree, r16 and r17 global routes | missed (r07); not routed since |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps | r07 routed, `make signoff`; r20 global route | missed |
+| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r20, on placement parasitics at SS: slice means 437.4 to 459.7 ps, north port registers 419.7 to 464.3 ps (mean 444.9), south 433.0 to 479.7 ps (mean 447.7). On the global routes after the balance there: slice means 466.7 to 494.9 ps in r20 | r07 routed, `make signoff`; r20 tree and global route | missed (r07); not routed since |
 | scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368; the floorplan check and the scan simulation (11,818 flush bits, two captures) pass on the routed netlist | r07 routed | met |
 | SLVT share | at most 25% of cells | 3.1% of 91,194 cells | r07 routed, `scripts/vt_share.tcl` | met |
 | utilization | 54% | 53.8% planned at the 5:1 outline for r10b's 16,456 um2 after global routing; 50.2% routed in r07 at the old outline | floorplan of r11; r07 routed | planned; not routed at the new outline |
-| global routing | no overflow before detailed routing | none at the first route of r16 and r17 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16, r17 | met |
+| global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
 | outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54% | r11 floorplan | met by the floorplan; not yet judged by sign-off on a routed block |
-| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 74,665 synthesized at IDS = 96, 11,837 of them flip-flops; 81,338 at the end of r17's global routing, with the tree, hold buffers and repairs and without its 4,872 taps; 87,798 synthesized at IDS = 128 | `make synth` on the frozen RTL; r17; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
+| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 74,665 synthesized at IDS = 96, 11,837 of them flip-flops; 81,169 at the end of r20's global routing, with the tree, hold buffers and repairs and without its 4,872 taps; 87,798 synthesized at IDS = 128 | `make synth` on the frozen RTL; r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
 | static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | 2.83% on VDD and 2.76% on VSS, unscaled, at the tag-map macros (121.9 mW, workload window 323.6 to 2323.6 ns, bump model's 48 source points); no standard cell beyond 2.12%. With the grid of r08, the placement estimate (`flow/ir.tcl`) of the worst tag map fell from 22.4 to 11.4 mV (VDD) and from 17.8 to 9.1 mV (VSS) | r07 routed, sign-off power and ir; r08 placement estimate | missed (r07); r08 not routed |
 | static IR, worst shift cycle | 3% per rail at 1.25 times | 0.90% VDD and 0.90% VSS, cycle 2986.5 to 2987.5 ns (35.7 mW) | r07 routed, `scripts/ir_shift.sh` | met |
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
 | memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, and on r17's global-routed netlist at the 5:1 outline (`signoff run --only gatesim -D stage=grt`, 487 s). No netlist of this outline is final yet | r07 routed; r17 global route | met on r07; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. r16 (5:1 outline, routing stopped): 9,312 router violations after round 6. The kit has no antenna rules | r07 routed, `make signoff`; r16 detailed route | missed |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing stopped before the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19). The kit has no antenna rules | r07 routed, `make signoff`; r16 and r19 detailed route | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
@@ -110,7 +111,7 @@ each pair are swapped between rounds, so each ID takes slot 1 in one of them.
 A lost or misfiled log update then makes the ID commit while its log persist
 is outstanding, or never, and a lost data update frees it early or never.
 
-We tried this on a copy of the RTL outside the repository. With the class of
+On a copy of the RTL outside the repository, with the class of
 slot 1 forced to data, ten of the twelve runs fail. With the fault switched
 on only for the new rounds, `every_id` fails in them alone (208 failures, the
 first being commit records of IDs 3 to 6 with their log persists held). A
@@ -177,7 +178,7 @@ package) for `make model`.
 |---|---|
 | `make sim` | builds the testbench and runs its runs on the RTL |
 | `make model` | runs the protocol models |
-| `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs hold on the extracted wires and routes the changed nets again, and `route` adds the fillers |
+| `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs setup (SS) and hold on the extracted wires and routes the changed nets and those of moved or resized cells again, and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
 | `make ir ir-routed` | the flow's own static IR estimate of the functional peak, on the placement and on the routed database, to set beside sign-off's ir check |
 | `make views` | the hand-off views of the routed block (GDS, LEF, Liberty, SPEF, netlists and SDCs) in `build/flow/views`, checked by `scripts/check_views.sh` and listed in `doc/integration.rst` |
 | `make signoff` | the block to GDS, then `signoff run signoff/copepod_tct.toml` (every check, four modes, SS, TT and FF) and the project's own checks: `scan-sim`, `xcheck`, `ir-shift`, `vt-share` and `floorplan-check` on the routed database, summed up in `build/signoff/summary.txt` |
