@@ -179,7 +179,7 @@ runs.
    * - F11
      - Detailed routing at the 5:1 outline stalls at the commit path's wide selection logic. r16 routed globally without overflow, but its detailed router went from 73,828 violations to 9,312 in seven rounds, gaining a tenth a round at the end, and 9,450 of the 10,329 left after round 5 stood in two patches of the north band (x 40 to 60 and 105 to 120 um), where OA22x2, AND4x1 and OA33x2 cells abut row after row at 55% density.
      - high
-     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again. The stitch stage had legalized the clock-gate copies with the fences still in place, which carried them onto the rows above the slice fences and packed those rows to 89% of their area; the fences now come off first (r19). That took the bins from 30.1 to 17.4 pins per um2 but left the router's first rounds as they were, with the markers after round 5 in the same two patches. r19 was run past r16's round 6 and kept gaining, to 5,366 violations after round 10 (31% in its last round), so r16 had been stopped too early; routing to the router's own limit has not been run yet.
+     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again. The stitch stage had legalized the clock-gate copies with the fences still in place, which carried them onto the rows above the slice fences and packed those rows to 89% of their area; the fences now come off first (r19). That took the bins from 30.1 to 17.4 pins per um2 but left the router's first rounds as they were, with the markers after round 5 in the same two patches. r19 was run past r16's round 6 and kept gaining, to 5,366 violations after round 10 (31% in its last round), so r16 had been stopped too early. r20, with F12 fixed, reached 3,241 after round 9, still gaining; routing to the router's own limit has not been run yet.
      - runs r16 and r19 (the router's reports after round 5 and their pictures); run r18
    * - F12
      - Synthesis names the merge network's oldest-stamp output registers after the event path's nets (``u_event_path.merge_oldest``, ``merge_valid``), so no unit pattern matched them and global placement left them free. Bit 0 stood 110 um west of the other seven, and its path from tag map 7 was r19's worst at the end of global routing (-103.9 ps).

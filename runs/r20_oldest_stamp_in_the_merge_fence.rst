@@ -56,7 +56,35 @@ gate's enable (``_134835__slice19_1``, -5.8 ps, and the gating check of
 -1.1 ps). The first global route uses 36.33% of the resources, 49.04% of M6
 and 46.73% of M2.
 
-Detailed routing ran on r20's global routes with the session's remaining
-time; its first rounds are in the runs table.
+Detailed routing
+----------------
+
+Detailed routing ran on r20's global routes on twelve threads and was
+stopped after round 9 at the session's time limit, still gaining; it wrote
+no database. Violations after each round:
+
+===== ======= ======= =======
+round r16     r19     r20
+===== ======= ======= =======
+0     73,828  77,148  69,996
+1     36,101  37,863  32,507
+2     35,690  37,686  30,711
+3     15,749  17,816  11,065
+4     12,001  14,013  7,900
+5     10,329  11,805  6,120
+6     9,312   10,253  5,077
+7     .       9,153   4,323
+8     .       8,581   3,708
+9     .       7,796   3,241
+===== ======= ======= =======
+
+A round took 10 to 15 minutes, with up to 36.4 GB. After round 5, 2,139 of
+the 6,120 markers lie at x 40 to 70 um, y 60 to 70 um, and 839 at x 100 to
+120 um, the same two patches as in r16 and r19 with half as many markers
+(picture, round 5):
+
+.. image:: img/r20_route_round5.png
+
+The README's picture is r20's placement:
 
 .. image:: img/layout_small.png

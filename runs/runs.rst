@@ -29,7 +29,7 @@ r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        9,312
 r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .      394.2 x 78.84 um
 r18   e4cf8ad floorplan     .       .        .          .         .        .      394.2 x 78.84 um
 r19   74fa7d7 detail route  81,520  -103.9   -1,839.9   +17.7     0        5,366  394.2 x 78.84 um
-r20   0eb7dfd detail route  81,169  -5.8     -28.2      +13.5     0        R20DRC 394.2 x 78.84 um
+r20   0eb7dfd detail route  81,169  -5.8     -28.2      +13.5     0        3,241  394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).

@@ -39,7 +39,8 @@ copies no longer legalized inside the fences, was run to round 10 and
 reached 5,366, still gaining (31% in its last round), with the rest in two
 patches of the commit path's selection logic in the north band
 (`runs/r19_fences_off_before_stitching.rst`, F11). r20's detailed routing
-was started on its global routes and stopped at the end of the session
+went furthest: 3,241 violations after round 9, where it was stopped at the
+session's time limit, still gaining 13% a round
 (`runs/r20_oldest_stamp_in_the_merge_fence.rst`). r17's global-routed
 netlist passes sign-off's gate-level simulation (24 of 24 runs, with the
 `tap` run's March C- BIST of all twelve macros and its planted defects) and
@@ -71,7 +72,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
 | memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, and on r17's global-routed netlist at the 5:1 outline (`signoff run --only gatesim -D stage=grt`, 487 s). No netlist of this outline is final yet | r07 routed; r17 global route | met on r07; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing stopped before the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19). The kit has no antenna rules | r07 routed, `make signoff`; r16 and r19 detailed route | missed |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing stopped before the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 3,241 after round 9 (r20). The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
