@@ -10,6 +10,13 @@ read_db $out/grt.odb
 # would be routed again, at most three times.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -drc_report_iter_step 5 -verbose 1]
+# The router writes its database after each round that leaves violations into
+# route_snapshots (drt_iterN.odb), so that a run stopped before it converges still leaves
+# its last round for the later stages to be tried on. A snapshot is not the routed result.
+file delete -force $out/route_snapshots
+file mkdir $out/route_snapshots
+detailed_route_debug -snapshot_dir $out/route_snapshots
+set_debug_level DRT snapshot 1
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {

@@ -59,9 +59,10 @@ and 46.73% of M2.
 Detailed routing
 ----------------
 
-Detailed routing ran on r20's global routes on twelve threads and was
-stopped after round 9 at the session's time limit, still gaining; it wrote
-no database. Violations after each round:
+Detailed routing ran on r20's global routes on twelve threads. It was still
+running at the session's end, which stopped it during round 16 without a
+database; its log (``build/flow/route.log`` of that run) gives every round
+up to 15. Violations after each round:
 
 ===== ======= ======= =======
 round r16     r19     r20
@@ -76,14 +77,33 @@ round r16     r19     r20
 7     .       9,153   4,323
 8     .       8,581   3,708
 9     .       7,796   3,241
+10    .       5,366   2,260
+11    .       .       1,484
+12    .       .       1,033
+13    .       .       770
+14    .       .       683
+15    .       .       624
 ===== ======= ======= =======
 
-A round took 10 to 15 minutes, with up to 36.4 GB. After round 5, 2,139 of
-the 6,120 markers lie at x 40 to 70 um, y 60 to 70 um, and 839 at x 100 to
-120 um, the same two patches as in r16 and r19 with half as many markers
-(picture, round 5):
+Rounds 0 to 3 took 10 to 15 minutes each on twelve threads, up to 36.4 GB.
+From round 4 a round took 5 to 14 minutes, while the processor time per
+round fell to about twice the elapsed time: the rounds then wait on a few
+workers in the hot patches. After round 5, 2,139 of the 6,120 markers lie at
+x 40 to 70 um, y 60 to 70 um, and 839 at x 100 to 120 um, the same two
+patches as in r16 and r19 with half as many markers (picture, round 5):
 
 .. image:: img/r20_route_round5.png
+
+After round 15, 430 of the 624 markers lie at x 40 to 70 um, y 60 to 70 um,
+and 54 at x 100 to 120 um; they are end-of-line keep-out (250), spacing
+(117), short (112), end-of-line spacing (65) and cut spacing (35), 84% of
+them on M2 to M4. That patch is the top of slice 0's fence (x 7.3 to 63.1
+um, y 44.1 to 68.8 um) and the east end of slice 1's top, with 151 scan
+flip-flops and 252 OA22 cells in 300 um2, 58 to 65% of the area in cells
+and 13 to 18 signal pins per um2. The box at x 290 to 310 um over slice 2
+has as many pins per um2 and a like share of global-route wire on every
+layer, yet left 45 markers: the flip-flop density (0.50 against 0.35 per
+um2) is the clearest difference found.
 
 The README's picture is r20's placement:
 
