@@ -103,7 +103,38 @@ if {[llength $changed]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $out/eco_${label}_drc.rpt -verbose 1
+  # The router can stop with DRT-1231 (a pin without an access point) on a net whose
+  # wires were kept. That net's wires are then taken off as well and the route is run
+  # again, at most three times; any other error ends the stage.
+  set attempt 0
+  while {1} {
+    set route_log $out/eco_${label}_route$attempt.log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $out/eco_${label}_drc.rpt -verbose 1}} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
+      error "ECO detailed route: $message"
+    }
+    set stuck 0
+    set handle [open $route_log]
+    foreach line [split [read $handle] "\n"] {
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO detailed route: DRT-1231 on pin $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stuck
+      }
+    }
+    close $handle
+    if {!$stuck} {
+      error "ECO detailed route: DRT-1231 without a net whose wires could be taken off"
+    }
+    puts $file "  DRT-1231: wires of $stuck more nets taken off, route attempt [expr {$attempt + 1}]"
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 puts $file "  after:  [figures]"
