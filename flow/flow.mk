@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_OUT FLOW_THREADS FLOW_PLACE_QUICK
 export RTL_FILES := $(FLOW_RTL)
 
-.PHONY: synth floorplan place-global stitch place cts hold grt routed eco route ir-routed gds ir views flow-ci FORCE
+.PHONY: synth floorplan place-global stitch place cts hold grt routed route-resume eco route ir-routed gds ir views flow-ci FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -141,6 +141,15 @@ $(FLOW_OUT)/routed.stamp: $(FLOW_OUT)/grt.odb FORCE
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || (tail -20 $(FLOW_OUT)/route.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/route.log | tail -2
+
+# Detailed routing resumed from a stopped run's snapshot, by hand:
+# make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb
+# It writes routed.odb, which the later stages take as they find it (flow/route_resume.tcl).
+route-resume:
+	test -n "$(ROUTE_SNAPSHOT)"
+	cp $(ROUTE_SNAPSHOT) $(FLOW_OUT)/route_resume_start.odb
+	ROUTE_SNAPSHOT=$(FLOW_OUT)/route_resume_start.odb $(OPENROAD) flow/route_resume.tcl > $(FLOW_OUT)/route_resume.log 2>&1 || (tail -20 $(FLOW_OUT)/route_resume.log; exit 1)
+	grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/route_resume.log | tail -2
 
 # ECO on the routed database: setup and hold on extracted wires, all but clk_cfg's paths
 # at SS and FF together, then clk_cfg's paths (hold) at FF alone (flow/eco.tcl)
