@@ -2,7 +2,7 @@
 # The routed wires are extracted, and setup and then hold are repaired with the same scopes
 # as the hold stage (flow/hold.tcl: clk_cfg's paths apart, since with SS and FF in one
 # session OpenSTA gives that divided clock the SS latency at FF as well). Setup is repaired
-# only in the sessions that load SS (ECO_SETUP=1). Only the nets that the repair changed
+# only in the sessions that load SS (ECO_SETUP=1), after slew and capacitance. Only the nets that the repair changed
 # are routed again: their wires are taken off, the global routes are updated incrementally
 # and the detailed router completes them around the wires left in place. A net counts as
 # changed when its terminals change, or when the legalizer moved or resized a cell on it,
@@ -41,6 +41,30 @@ proc figures {} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 }
 
+# Fanout is left out: neither Liberty nor the SDC limits it, and OpenSTA's fanout count
+# crashes without a limit.
+proc electrical {} {
+  format "%d slew and %d capacitance violations" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]
+}
+
+# Extracted wires reach the timer only through a SPEF: extract_parasitics alone leaves
+# the session without wire parasitics. On r20's round-8 snapshot at SS, setup read +89.8
+# ps with no slew violation both before and after extract_parasitics, and -89.1 ps with
+# 112 slew violations once the SPEF was read back, as sign-off reads it.
+proc annotate {name} {
+  global platform out corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $out/$name.spef
+    }
+  } else {
+    read_spef $out/$name.spef
+  }
+}
+
 # Each net's terminals before the repair, to find the nets that it changes
 proc net_terminals {} {
   set terminals [dict create]
@@ -51,7 +75,7 @@ proc net_terminals {} {
   return $terminals
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+annotate eco_${label}_before
 puts $file "ECO scope $scope, corners $corners, on extracted parasitics"
 puts $file "  before: [figures]"
 set instances_before [llength [$block getInsts]]
@@ -63,6 +87,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"} {
+  # Slew and capacitance on the extracted wires first: the placement's repair worked on
+  # estimated wires, and sign-off's electrical check on the snapshot of r20's detailed
+  # routing after round 8 found 112 pins over Liberty's 320 ps slew at SS.
+  puts $file "  before design repair: [electrical]"
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 65
+  puts $file "  after design repair, before legalization: [electrical]"
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 65
   puts $file "  after setup repair, before legalization: [figures]"
 }
@@ -135,9 +165,9 @@ if {[llength $changed]} {
     }
     puts $file "  DRT-1231: wires of $stuck more nets taken off, route attempt [expr {$attempt + 1}]"
   }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  annotate eco_${label}_after
 }
-puts $file "  after:  [figures]"
+puts $file "  after:  [figures]; [electrical]"
 close $file
 write_db $::env(ECO_OUT)
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $out/eco_$label.rpt

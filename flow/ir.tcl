@@ -18,7 +18,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if {$routed} {
   set_propagated_clock [all_clocks]
+  # Extracted wires reach the timer, and so the power, only through a SPEF (as in
+  # flow/eco.tcl): before this, the routed estimate had no wire load at all.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/ir$tag.spef
+  read_spef $out/ir$tag.spef
 } else {
   estimate_parasitics -placement
 }
