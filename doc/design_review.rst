@@ -6,7 +6,7 @@ it and got only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan and the requirements added six more cases (S1 to S6), the protocol
 models found one (P1, with M1 the same case as S2), the flow's runs found
-F1 to F12, and the exception figures of the sign-off run on r07 gave C2. C1
+F1 to F13, and the exception figures of the sign-off run on r07 gave C2. C1
 and C5 are faults of CI and of the testbench rather than of the plan. The
 table gives each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the testbench's ``+test=``
@@ -179,13 +179,18 @@ runs.
    * - F11
      - Detailed routing at the 5:1 outline stalls at the commit path's wide selection logic. r16 routed globally without overflow, but its detailed router went from 73,828 violations to 9,312 in seven rounds, gaining a tenth a round at the end, and 9,450 of the 10,329 left after round 5 stood in two patches of the north band (x 40 to 60 and 105 to 120 um), where OA22x2, AND4x1 and OA33x2 cells abut row after row at 55% density.
      - high
-     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again. The stitch stage had legalized the clock-gate copies with the fences still in place, which carried them onto the rows above the slice fences and packed those rows to 89% of their area; the fences now come off first (r19). That took the bins from 30.1 to 17.4 pins per um2 but left the router's first rounds as they were, with the markers after round 5 in the same two patches. r19 was run past r16's round 6 and kept gaining, to 5,366 violations after round 10 (31% in its last round), so r16 had been stopped too early. r20, with F12 fixed, reached 3,241 after round 9, still gaining; routing to the router's own limit has not been run yet.
+     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again. The stitch stage had legalized the clock-gate copies with the fences still in place, which carried them onto the rows above the slice fences and packed those rows to 89% of their area; the fences now come off first (r19). That took the bins from 30.1 to 17.4 pins per um2 but left the router's first rounds as they were, with the markers after round 5 in the same two patches. r19 was run past r16's round 6 and kept gaining, to 5,366 violations after round 10 (31% in its last round), so r16 had been stopped too early. r20, with F12 fixed, reached 624 violations after round 15 in two runs on twelve threads that gave the same count after every round, 430 of them in the patch at x 40 to 70 um, y 60 to 70 um; routing to the router's own limit has not finished yet.
      - runs r16 and r19 (the router's reports after round 5 and their pictures); run r18
    * - F12
      - Synthesis names the merge network's oldest-stamp output registers after the event path's nets (``u_event_path.merge_oldest``, ``merge_valid``), so no unit pattern matched them and global placement left them free. Bit 0 stood 110 um west of the other seven, and its path from tag map 7 was r19's worst at the end of global routing (-103.9 ps).
      - high
      - The merge fence's pattern names ``u_event_path.merge_*`` as well.
      - run r20 (setup at the end of the global-routing stage -5.8 ps, TNS -28.2 ps, against r19's -103.9 and -1,839.9)
+   * - F13
+     - The ECO stage and the routed IR estimate called ``extract_parasitics`` but never read the result back, so their timer ran without wire parasitics. On the snapshot of r20's detailed routing after round 8, that session read +89.8 ps of setup and no slew violation at SS, where sign-off reads -89.1 ps (1,221 endpoints) and 112 slew violations; the ECO would have repaired nothing. The routed IR estimate counted 78.7 mW without wire load, against 93.5 mW with it.
+     - high
+     - Both stages write the extraction as SPEF and read it back, each corner of a session in turn (``flow/eco.tcl``, ``flow/ir.tcl``). The ECO's SS session also runs ``repair_design`` on the extracted wires before its setup repair.
+     - r20's round-8 snapshot, ECO stage without its detailed route: setup -89.1 ps before and +5.1 ps after, hold -19.3 ps and +5.5 ps, slew violations 112 and 5, as sign-off's slack and electrical checks read the same database before the repair (``runs/r20_snapshot_trial.rst``)
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

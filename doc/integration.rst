@@ -193,8 +193,44 @@ empty, and the macro layouts must be merged at chip level. The views are not
 part of sign-off, and the check covers only their completeness and their
 agreement with the routed database.
 
-The views target has not yet run on a routed database, since the block has
-not been routed again since run r07. On an unrouted database it writes the
-abstract and the netlists and stops at the parasitics, where there is nothing
-to extract. The SDC and Liberty steps were run by hand on the global-routed
-database without parasitics, and the check passed on every view but the SPEF.
+Which runs the view steps have run on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== ================================================ ===========================
+step                        run                                              result
+=========================== ================================================ ===========================
+whole ``make views``        trial r20s: the snapshot of r20's detailed       all twelve files written;
+                            routing after round 8 (3,708 router violations), ``check_views.sh`` passed
+                            fillers in, without the ECO stage                (626 ports, 81,895 SPEF nets)
+SDC and Liberty steps       r17's global-routed database, without            check passed on every view
+                            parasitics, by hand                              but the SPEF
+=========================== ================================================ ===========================
+
+No routed database of the 5:1 outline has finished detailed routing, so no
+view has yet been written from the block that will be handed off. The views
+of the trial are not committed and serve only to show that every step runs on
+a routed database of this outline (``runs/r20_snapshot_trial.rst``).
+
+Supply figures
+~~~~~~~~~~~~~~
+
+From the trial r20s, not from a final database. Functional peak, sign-off's
+power and ir checks over the workload bench's window (323.6 to 2,323.6 ns),
+every macro at its specified power, the bump points above: 118 mW, static
+drop 2.03% on VDD (worst at the west dependents-row macro, 124.98, 52.99 um)
+and 1.85% on VSS (east dependents-row macro, 269.81, 52.61 um), unscaled,
+against 2.4%. The flow's own routed estimate (``make ir-routed``) on the same
+database reads 2.04% and 1.81%. Worst scan shift cycle (``scripts/ir_shift.sh``,
+cycle 2,986.5 to 2,987.5 ns of the scan simulation, macros idle at 0.05 mW):
+28.4 mW at 1.25 times, 0.71% on VDD and 0.72% on VSS at a clock buffer of
+tag map 6 (318.82, 26.19 um), against 3.0%.
+
+Open items for the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block is not routed clean and not signed off (``signoff/pending``); the
+  views above are a trial's.
+- Timing of the trial, before any ECO, missed setup by 89.1 ps at SS in func
+  and mbist and hold by 19.3 ps at FF; the figures the chip may rely on come
+  only with the routed block's own ``make signoff``.
+- The memory macros have typical views only and empty layouts.

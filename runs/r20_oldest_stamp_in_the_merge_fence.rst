@@ -103,7 +103,12 @@ flip-flops and 252 OA22 cells in 300 um2, 58 to 65% of the area in cells
 and 13 to 18 signal pins per um2. The box at x 290 to 310 um over slice 2
 has as many pins per um2 and a like share of global-route wire on every
 layer, yet left 45 markers: the flip-flop density (0.50 against 0.35 per
-um2) is the clearest difference found.
+um2) is the clearest difference found (picture, round 15):
+
+.. image:: img/r20_route_round15.png
+
+A second routing run of the same global routes, on twelve threads, gave the
+same count after each of rounds 0 to 15 (:doc:`r20_snapshot_trial`).
 
 The README's picture is r20's placement:
 

@@ -29,7 +29,8 @@ r16   c3bd3a5 detail route  81,279  -99.5    -5,840.5   +10.0     0        9,312
 r17   0fe95ae global route  81,338  -59.0    -3,251.2   +11.7     0        .      394.2 x 78.84 um
 r18   e4cf8ad floorplan     .       .        .          .         .        .      394.2 x 78.84 um
 r19   74fa7d7 detail route  81,520  -103.9   -1,839.9   +17.7     0        5,366  394.2 x 78.84 um
-r20   0eb7dfd detail route  81,169  -5.8     -28.2      +13.5     0        3,241  394.2 x 78.84 um
+r20   0eb7dfd detail route  81,169  -5.8     -28.2      +13.5     0        624    394.2 x 78.84 um
+r20s  e30505a sign-off trial 81,169  -89.1    -27,110    -19.3     0        3,708  394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -103,7 +104,13 @@ r20   0eb7dfd detail route  81,169  -5.8     -28.2      +13.5     0        3,241
 - r20: the merge network's oldest-stamp registers in the merge fence, from
   global placement on (:doc:`r20_oldest_stamp_in_the_merge_fence`). Timing and
   cells are at the end of the global-routing stage; DRC is the detailed
-  router's count after the last round run.
+  router's count after round 15, the last that both of its routing runs
+  finished.
+- r20s: the stages after routing tried on the snapshot of r20's router after
+  round 8, without the ECO stage (:doc:`r20_snapshot_trial`). Timing is
+  sign-off's, extracted, setup in func at SS and hold at FF; DRC is the
+  router's count in the snapshot. It found F13, the ECO stage timing without
+  wire parasitics.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

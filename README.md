@@ -9,7 +9,7 @@ depends on has committed. It is one flat block, `copepod_tct`, in ASAP7 at
 1.0 GHz, with twelve SRAM macros, full scan in four staggered clock groups and
 memory BIST.
 
-![placed layout at the 5:1 outline, cell density with the twelve macros (run r20); no run at this outline is routed in detail yet](runs/img/layout_small.png)
+![layout of run r20's detailed routing after round 8 with fillers, the snapshot of the trial r20s: 3,708 router violations left, no ECO, not signed off](runs/img/r20s_route.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints,
 scan stitching, the clock tree and the flow to GDS are in place, and `make
@@ -17,7 +17,8 @@ signoff` has run end to end once, on the routed database of run r07 at the
 old outline. Its verdict was SIGNOFF FAIL: 14 checks passed, and routing,
 DRC, LVS, slack, clocks, electrical, IR and SDC were open. No run at the 5:1
 outline of the limits (394.2 x 78.84 um) has finished detailed routing yet,
-so every sign-off figure below is still r07's. Every open item is in
+so the sign-off figures below are r07's, except where they name the trial
+r20s on a routing snapshot of this outline. Every open item is in
 `signoff/pending`. The RTL is frozen (below).
 
 Runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
@@ -34,17 +35,23 @@ hold at SS on global-route parasitics at the end of the global-routing
 stage, against r19's -103.9 ps, with 81,169 cells.
 
 Detailed routing at this outline has not yet run to the router's own limit.
-r16 was stopped after round 6 at 9,312 violations; r19, with the clock-gate
-copies no longer legalized inside the fences, was run to round 10 and
-reached 5,366, still gaining (31% in its last round), with the rest in two
-patches of the commit path's selection logic in the north band
-(`runs/r19_fences_off_before_stitching.rst`, F11). r20's detailed routing
-went furthest: 3,241 violations after round 9, where it was stopped at the
-session's time limit, still gaining 13% a round
-(`runs/r20_oldest_stamp_in_the_merge_fence.rst`). r17's global-routed
-netlist passes sign-off's gate-level simulation (24 of 24 runs, with the
-`tap` run's March C- BIST of all twelve macros and its planted defects) and
-its equivalence check.
+r20's global routes were routed twice on twelve threads; both runs gave the
+same count after each of rounds 0 to 15, 624 violations after round 15,
+430 of them in one patch at the top of slice 0's fence
+(`runs/r20_oldest_stamp_in_the_merge_fence.rst`). The router now writes its
+database after every round, and the stages after routing were tried on the
+snapshot after round 8 without the ECO stage (trial r20s,
+`runs/r20_snapshot_trial.rst`). There the hand-off views were written and
+read back, sign-off's gate-level runs passed 24 of 24 (the `tap` run's March
+C- BIST of all twelve macros among them), the functional-peak IR read 2.03%
+on VDD and 1.85% on VSS, and the worst shift cycle 0.71% and 0.72%. Its
+sign-off timing read -89.1 ps of setup at SS and -19.3 ps of hold at FF, with
+112 slew violations. The trial found that the ECO stage and the routed IR
+estimate never read their extraction back, so they timed without wires
+(design review F13); with that fixed, the ECO's repair took setup to +5.1 ps
+and hold to +5.5 ps on the same snapshot before re-routing its nets. No
+routed database of this outline has been through the ECO stage or a whole
+`make signoff` yet.
 
 ## Targets and results
 
@@ -59,7 +66,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | line and branch coverage | 90% each | 99.8% and 99.6% | sign-off coverage, bench of commit 159bca9 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, bench of commit bb06c14 | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +3.0 ps (TNS 0), ideal clocks, at the 5:1 outline | r11 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps | r07 routed, `make signoff`; r20 global route | missed |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps. Trial r20s (round-8 snapshot, no ECO), sign-off extracted: setup -89.1 ps in func and mbist at SS (1,221 endpoints), shift and capture met; hold -19.3 ps at FF (7 endpoints); the ECO stage's repair there, before re-routing: setup +5.1 ps, hold +5.5 ps | r07 routed, `make signoff`; r20 global route; r20s trial | missed |
 | clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r20, on placement parasitics at SS: slice means 437.4 to 459.7 ps, north port registers 419.7 to 464.3 ps (mean 444.9), south 433.0 to 479.7 ps (mean 447.7). On the global routes after the balance there: slice means 466.7 to 494.9 ps in r20 | r07 routed, `make signoff`; r20 tree and global route | missed (r07); not routed since |
 | scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368; the floorplan check and the scan simulation (11,818 flush bits, two captures) pass on the routed netlist | r07 routed | met |
 | SLVT share | at most 25% of cells | 3.1% of 91,194 cells | r07 routed, `scripts/vt_share.tcl` | met |
@@ -67,12 +74,12 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
 | outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54% | r11 floorplan | met by the floorplan; not yet judged by sign-off on a routed block |
 | cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 74,665 synthesized at IDS = 96, 11,837 of them flip-flops; 81,169 at the end of r20's global routing, with the tree, hold buffers and repairs and without its 4,872 taps; 87,798 synthesized at IDS = 128 | `make synth` on the frozen RTL; r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
-| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | 2.83% on VDD and 2.76% on VSS, unscaled, at the tag-map macros (121.9 mW, workload window 323.6 to 2323.6 ns, bump model's 48 source points); no standard cell beyond 2.12%. With the grid of r08, the placement estimate (`flow/ir.tcl`) of the worst tag map fell from 22.4 to 11.4 mV (VDD) and from 17.8 to 9.1 mV (VSS) | r07 routed, sign-off power and ir; r08 placement estimate | missed (r07); r08 not routed |
-| static IR, worst shift cycle | 3% per rail at 1.25 times | 0.90% VDD and 0.90% VSS, cycle 2986.5 to 2987.5 ns (35.7 mW) | r07 routed, `scripts/ir_shift.sh` | met |
+| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | Trial r20s, sign-off power and ir (118 mW, workload window 323.6 to 2323.6 ns, 81 VDD and 78 VSS bump points of the 5:1 outline): 2.03% on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% on VSS at the east one (269.81, 52.61 um), unscaled; worst standard cells 1.12% and 1.23%. The flow's routed estimate (`make ir-routed`) on the same database: 2.04% and 1.81%. r07 (old outline): 2.83% and 2.76% | r20s trial (round-8 snapshot, no ECO); r07 routed | met on the trial; not yet on a final database |
+| static IR, worst shift cycle | 3% per rail at 1.25 times | Trial r20s: 0.71% VDD and 0.72% VSS at a tag map 6 clock buffer (318.82, 26.19 um), cycle 2986.5 to 2987.5 ns, 28.4 mW at 1.25 times, macros at 0.05 mW. r07: 0.90% and 0.90% | r20s trial, `scripts/ir_shift.sh`; r07 routed | met on the trial; not yet on a final database |
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
-| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, and on r17's global-routed netlist at the 5:1 outline (`signoff run --only gatesim -D stage=grt`, 487 s). No netlist of this outline is final yet | r07 routed; r17 global route | met on r07; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing stopped before the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 3,241 after round 9 (r20). The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
+| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, and on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s trial | met on r07 and the trial; not yet on a final netlist |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike). The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
