@@ -108,7 +108,13 @@ um2) is the clearest difference found (picture, round 15):
 .. image:: img/r20_route_round15.png
 
 A second routing run of the same global routes, on twelve threads, gave the
-same count after each of rounds 0 to 15 (:doc:`r20_snapshot_trial`).
+same count after each of rounds 0 to 15 (:doc:`r20_snapshot_trial`). It went
+on past round 15 and was still running when this record was written, with
+the violations after each later round at 493, 558, 345, 255, 208, 153, 141
+and 146 (rounds 16 to 23). Round 17 rips up whole workers around the
+markers, hence its rise; from round 18 the router weighs the markers more,
+and the count fell by a fifth to a quarter a round until round 22. Rounds 16
+to 23 took 5 to 17 minutes each.
 
 The README's picture is r20's placement:
 

@@ -68,7 +68,10 @@ with every macro at its specified power and the 81 VDD and 78 VSS bump
 points of the 5:1 outline. The sign-off run on three threads was stopped
 after 48 minutes, before its routing, clocks, sdc, constrained, exceptions and
 goals checks ended, because free memory beside the router fell under 2.5
-GB; those checks were run again on their own.
+GB. Those five were started again on two threads; after 80 minutes they had
+extracted the three corners and were still in the timer's audits of each
+mode, and they had not ended when this record was written, so the trial
+gives no figure for them.
 
 The ECO stage read no wires (F13)
 ---------------------------------

@@ -38,7 +38,9 @@ Detailed routing at this outline has not yet run to the router's own limit.
 r20's global routes were routed twice on twelve threads; both runs gave the
 same count after each of rounds 0 to 15, 624 violations after round 15,
 430 of them in one patch at the top of slice 0's fence
-(`runs/r20_oldest_stamp_in_the_merge_fence.rst`). The router now writes its
+(`runs/r20_oldest_stamp_in_the_merge_fence.rst`). The second run was still
+routing when this was written, at 146 violations after round 23 (141 after
+round 22). The router now writes its
 database after every round, and the stages after routing were tried on the
 snapshot after round 8 without the ECO stage (trial r20s,
 `runs/r20_snapshot_trial.rst`). There the hand-off views were written and
@@ -79,7 +81,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
 | memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, and on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s trial | met on r07 and the trial; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike). The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, still routing). The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
@@ -186,7 +188,8 @@ package) for `make model`.
 |---|---|
 | `make sim` | builds the testbench and runs its runs on the RTL |
 | `make model` | runs the protocol models |
-| `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs setup (SS) and hold on the extracted wires and routes the changed nets and those of moved or resized cells again, and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
+| `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs slew, capacitance and setup (SS) and hold on the extracted wires (read back as SPEF) and routes the changed nets and those of moved or resized cells again, and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
+| `make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb` | continues detailed routing from the database that `routed` writes after each round (`build/flow/route_snapshots`), for a routing run that was stopped; it writes `routed.odb` and names its snapshot in `route_resume.txt`. Its result differs from that of an unbroken `routed`. It has not been run yet |
 | `make ir ir-routed` | the flow's own static IR estimate of the functional peak, on the placement and on the routed database, to set beside sign-off's ir check |
 | `make views` | the hand-off views of the routed block (GDS, LEF, Liberty, SPEF, netlists and SDCs) in `build/flow/views`, checked by `scripts/check_views.sh` and listed in `doc/integration.rst` |
 | `make signoff` | the block to GDS, then `signoff run signoff/copepod_tct.toml` (every check, four modes, SS, TT and FF) and the project's own checks: `scan-sim`, `xcheck`, `ir-shift`, `vt-share` and `floorplan-check` on the routed database, summed up in `build/signoff/summary.txt` |
