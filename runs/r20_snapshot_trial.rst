@@ -68,10 +68,13 @@ with every macro at its specified power and the 81 VDD and 78 VSS bump
 points of the 5:1 outline. The sign-off run on three threads was stopped
 after 48 minutes, before its routing, clocks, sdc, constrained, exceptions and
 goals checks ended, because free memory beside the router fell under 2.5
-GB. Those five were started again on two threads; after 80 minutes they had
-extracted the three corners and were still in the timer's audits of each
-mode, and they had not ended when this record was written, so the trial
-gives no figure for them.
+GB. Those five were started again on their own on two threads and took 96
+minutes: exceptions and constrained pass; sdc passes every item and fails
+only because nothing fails under its pending row any longer; clocks passes
+the port-register items and fails clock slew at TT, 71.1 ps against 60 ps on
+10 of 11,837 clock pins (worst at slice 1's ``look_x_sent`` register), in
+every mode; goals stopped with an error at once, since the bench, whose figures its
+goals read, was left out of the run.
 
 The ECO stage read no wires (F13)
 ---------------------------------

@@ -48,7 +48,8 @@ read back, sign-off's gate-level runs passed 24 of 24 (the `tap` run's March
 C- BIST of all twelve macros among them), the functional-peak IR read 2.03%
 on VDD and 1.85% on VSS, and the worst shift cycle 0.71% and 0.72%. Its
 sign-off timing read -89.1 ps of setup at SS and -19.3 ps of hold at FF, with
-112 slew violations. The trial found that the ECO stage and the routed IR
+112 slew violations; its port-register skew items passed, and clock slew at
+TT missed 60 ps on 10 clock pins (71.1 ps). The trial found that the ECO stage and the routed IR
 estimate never read their extraction back, so they timed without wires
 (design review F13); with that fixed, the ECO's repair took setup to +5.1 ps
 and hold to +5.5 ps on the same snapshot before re-routing its nets. No
