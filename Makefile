@@ -50,14 +50,18 @@ sim: $(SIM_BIN)
 # CI: the sign-off tool on the sources and the bench, then the flow through
 # global placement with the floorplan, constraint and early sign-off checks. CI
 # places without the timing-driven rounds, which take 40 minutes, in a build folder
-# of its own, so its placement is not the product's.
+# of its own, so its placement is not the product's. The sign-off tool's run and the
+# flow share nothing, so they run side by side; the self-test reads the flow's result.
+# A sign-off run that leaves no exit status counts as failed.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
-	@pass=0; fail=0; \
-	if signoff run signoff/copepod_tct.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS); \
-	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	@pass=0; fail=0; mkdir -p $(BUILD); rm -f $(BUILD)/ci_signoff.rc; \
+	( signoff run signoff/copepod_tct.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS) \
+	  > $(BUILD)/ci_signoff.log 2>&1; echo $$? > $(BUILD)/ci_signoff.rc ) & \
 	if $(MAKE) --no-print-directory flow-ci FLOW_OUT=$(BUILD)/flow_ci FLOW_PLACE_QUICK=1; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	wait; cat $(BUILD)/ci_signoff.log; \
+	if [ "$$(cat $(BUILD)/ci_signoff.rc 2>/dev/null)" = 0 ]; then pass=$$((pass + 1)); else echo "ci: sign-off run failed"; fail=$$((fail + 1)); fi; \
 	if $(MAKE) --no-print-directory selftest; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail = 0 ]

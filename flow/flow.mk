@@ -145,10 +145,20 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/routed.stamp
 # Detailed routing resumed from a stopped run's snapshot, by hand:
 # make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb
 # It writes routed.odb, which the later stages take as they find it (flow/route_resume.tcl).
+# A session that exits with status 3 has taken the wires of nets with an unreachable pin
+# off its start database (DRT-1231), and a fresh session starts on it, up to three times.
 route-resume:
 	test -n "$(ROUTE_SNAPSHOT)"
 	cp $(ROUTE_SNAPSHOT) $(FLOW_OUT)/route_resume_start.odb
-	ROUTE_SNAPSHOT=$(FLOW_OUT)/route_resume_start.odb $(OPENROAD) flow/route_resume.tcl > $(FLOW_OUT)/route_resume.log 2>&1 || (tail -20 $(FLOW_OUT)/route_resume.log; exit 1)
+	@attempt=0; while :; do \
+	  ROUTE_SNAPSHOT=$(FLOW_OUT)/route_resume_start.odb ROUTE_SNAPSHOT_FROM=$(ROUTE_SNAPSHOT) \
+	    $(OPENROAD) flow/route_resume.tcl > $(FLOW_OUT)/route_resume$$attempt.log 2>&1; rc=$$?; \
+	  cp $(FLOW_OUT)/route_resume$$attempt.log $(FLOW_OUT)/route_resume.log; \
+	  if [ $$rc = 0 ]; then break; fi; \
+	  attempt=$$((attempt + 1)); \
+	  if [ $$rc != 3 ] || [ $$attempt -gt 3 ]; then tail -20 $(FLOW_OUT)/route_resume.log; exit 1; fi; \
+	  echo "route-resume: DRT-1231, fresh session $$attempt"; \
+	done
 	grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/route_resume.log | tail -2
 
 # ECO on the routed database: setup and hold on extracted wires, all but clk_cfg's paths

@@ -17,7 +17,43 @@ file delete -force $out/route_snapshots_resumed
 file mkdir $out/route_snapshots_resumed
 detailed_route_debug -snapshot_dir $out/route_snapshots_resumed
 set_debug_level DRT snapshot 1
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 (a pin without an access point) on a net whose wires
+# the snapshot holds: it did so at the end of the first round of a resume from r20's
+# round-5 snapshot, on the scan inputs of two flip-flops. A second detailed_route in the
+# same session keeps the first one's markers and routes (it counted 11,518 violations
+# after its first round, where the first attempt had 5,405), so the session instead
+# takes those nets' wires off, writes the start database again and exits with status 3,
+# and make runs a fresh session on it (at most three times). Any other error ends the stage.
+set block [ord::get_db_block]
+set route_log $out/route_resume_route.log
+if {[catch {tee -file $route_log [concat detailed_route $route_args]} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error "resumed detailed route: $message"
+  }
+  set stuck 0
+  set handle [open $route_log]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "resumed detailed route: DRT-1231 on pin $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    puts "DRT-1231 on $pin: wires of net [$net getName] taken off"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stuck
+    }
+  }
+  close $handle
+  if {!$stuck} {
+    error "resumed detailed route: DRT-1231 without a net whose wires could be taken off"
+  }
+  # read_db keeps the design as it was read; the wires taken off are gone from it
+  write_db $snapshot
+  puts "DRT-1231: wires of $stuck nets taken off, $snapshot written again for a fresh session"
+  exit 3
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
@@ -29,5 +65,5 @@ puts "Antenna repair rounds after detailed routing: $antenna_rounds"
 
 write_db $out/routed.odb
 set file [open $out/route_resume.txt w]
-puts $file "routed.odb resumed from $snapshot ([file size $snapshot] bytes)"
+puts $file "routed.odb resumed from $::env(ROUTE_SNAPSHOT_FROM) (copied to $snapshot, [file size $snapshot] bytes at the end)"
 close $file
