@@ -179,7 +179,7 @@ runs.
    * - F11
      - Detailed routing at the 5:1 outline stalls at the commit path's wide selection logic. r16 routed globally without overflow, but its detailed router went from 73,828 violations to 9,312 in seven rounds, gaining a tenth a round at the end, and 9,450 of the 10,329 left after round 5 stood in two patches of the north band (x 40 to 60 and 105 to 120 um), where OA22x2, AND4x1 and OA33x2 cells abut row after row at 55% density.
      - high
-     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again. The stitch stage had legalized the clock-gate copies with the fences still in place, which carried them onto the rows above the slice fences and packed those rows to 89% of their area; the fences now come off first (r19). That took the bins from 30.1 to 17.4 pins per um2 but left the router's first rounds as they were, with the markers after round 5 in the same two patches. r19 was run past r16's round 6 and kept gaining, to 5,366 violations after round 10 (31% in its last round), so r16 had been stopped too early. r20, with F12 fixed, reached 624 violations after round 15 in two runs on twelve threads that gave the same count after every round, 430 of them in the patch at x 40 to 70 um, y 60 to 70 um; routing to the router's own limit has not finished yet. On r20's rebuild the markers after round 5 in that patch name the slices' own nets: the nets of the logic that serves several slices (F14) appear in 18% of them, against 30% in a patch over slice 2, and clock nets in 1% (run r21's record); neither moving that logic out (r21) nor lowering the slices' density (r21b) passed the global-routing bar.
+     - Not closed. Padding the many-input cells in every legalization crashed the legalizer in the unit fences (r18) and was taken out again. The stitch stage had legalized the clock-gate copies with the fences still in place, which carried them onto the rows above the slice fences and packed those rows to 89% of their area; the fences now come off first (r19). That took the bins from 30.1 to 17.4 pins per um2 but left the router's first rounds as they were, with the markers after round 5 in the same two patches. r19 was run past r16's round 6 and kept gaining, to 5,366 violations after round 10 (31% in its last round), so r16 had been stopped too early. r20, with F12 fixed, reached 624 violations after round 15 in two runs on twelve threads that gave the same count after every round, 430 of them in the patch at x 40 to 70 um, y 60 to 70 um; routing to the router's own limit has not finished yet. On r20's rebuild the markers after round 5 in that patch name the slices' own nets: the nets of the logic that serves several slices (F14) appear in 18% of them, against 30% in a patch over slice 2, and clock nets in 1% (run r21's record); neither moving that logic out (r21) nor lowering the slices' density (r21b) passed the global-routing bar. Run r22's record found a cause in global placement: its timing-driven rounds kept 6,975 repair buffers that join no fence, so the placer pushed every one of them out of the exclusive unit fences onto the rows along the fence edges. 568 stood in the 5 um above slice 0, 497 of them joined to slice 0's cells, and that band held 86% of its area in cells with 27.7 signal pins per um2; 2,133 of the patch's 2,141 markers after round 5 lie at y 64 to 70 um, in the top rows of slice 0's fence and that band. Undoing the rounds' repair virtually (r22) gave a different placement at -314.5 ps; taking the kept buffers out before legalization and buffering after the fences come off (r22b) emptied the bands (86% to 56% above slice 0, 73% to 51% above slice 2, 42% to 27% between the lanes and the banks) but filled slice 0's top rows more (79% to 85%). r22b routed globally with 6.5% less wire and no overflow, but ended that stage at -65.1 ps of setup against r20's -5.8 ps, and it has not been routed in detail, so whether the router gains is not known; the flow stays r20's.
      - runs r16 and r19 (the router's reports after round 5 and their pictures); run r18
    * - F12
      - Synthesis names the merge network's oldest-stamp output registers after the event path's nets (``u_event_path.merge_oldest``, ``merge_valid``), so no unit pattern matched them and global placement left them free. Bit 0 stood 110 um west of the other seven, and its path from tag map 7 was r19's worst at the end of global routing (-103.9 ps).
@@ -196,6 +196,11 @@ runs.
      - high
      - Not closed. Run r21 (commit 293f07b) left to the placer the gates that reach the registers of more than one slice, the gates that two units reach in the same round of the fence search, and the slice-named registers whose data reaches another slice. Placement improved (+4.5 ps against r20's +1.8 ps; in the patch of F11, cells from 60.5% to 56.9% of the area and flip-flops from 0.56 to 0.47 per um2), but the freed logic cost 5% of wire length, and the first global route left 41 overflows at the F7 bottleneck and in the middle, so the change was reverted. Lowering the slices' fence density to 0.5 as well (r21b) cost 7.7% of wire length and left 247 overflows. A fix has to keep these cells near the slices' common edge without widening the north band's traffic: for example a fence of their own between slice 1 and the merge fence, or a copy of each register per slice in synthesis.
      - runs r21 and r21a to r21c (placement and first global-route figures; the overflow picture)
+   * - F15
+     - A detailed route resumed from a snapshot, or run again after the ECO's repair, can stop with DRT-1231, a pin without an access point on a net whose wires the database holds: r20's resume from round 5 stopped so at the end of its first round, on the scan inputs of two flip-flops. Both ``flow/route_resume.tcl`` and ``flow/eco.tcl`` took those nets' wires off and called the router again in the same session, but a second call there keeps the first call's markers and routes: the resume counted 11,518 violations after its first round where the first call had 5,405.
+     - medium
+     - Partly closed. ``flow/route_resume.tcl`` takes the wires off, writes its start database again and exits with status 3, and ``make route-resume`` starts a fresh session on it, at most three times. ``flow/eco.tcl`` still retries in the same session; its stage has not yet run on a routed database.
+     - r20's resumed routing (record of r20): the fresh session routed on without an error, 6,113 violations after its first round
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

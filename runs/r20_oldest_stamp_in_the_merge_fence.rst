@@ -135,6 +135,33 @@ run, and rounds 1 to 5 about 36, 26, 20, 14 and 11 minutes beside r21's
 stages. Its marker report after round 5 (``route_drc.rpt-5.rpt``) is read by
 net class in :doc:`r21_shared_logic_left_to_the_placer`.
 
+Detailed routing resumed from round 5
+-------------------------------------
+
+The rebuild's routing was resumed from its snapshot after round 5 with
+``make route-resume`` on twelve threads (commit faa4d01 for the third
+start). The first start stopped at the end of its first round with DRT-1231,
+a pin without an access point, on the scan inputs of two flip-flops
+(``u_event_path.u_merge_banks.g_bank[1].u_bank.data_count[0][48]`` and
+``u_commit_path.g_slice[3].u_slice.age[0][13]``), whose nets' wires the
+snapshot held. The second start took those two nets' wires off and ran the
+router again in the same session; that run kept the first one's markers and
+counted 11,518 violations after its first round, against 5,405 at the same
+point of the first start, so it was stopped. The third start runs every
+retry in a fresh session on the start database with those wires taken off
+(``flow/route_resume.tcl``, design review F15). The router then raised no
+error. Its rounds route the missing wires first and begin the repair costs
+again from the start of the router's schedule, so it gains more slowly than
+the unbroken run, which stood at 624 after round 15:
+
+========================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+round of the resumed run   0     1     2     3     4     5     6     7     8     9     10
+========================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+violations                 6,113 6,095 6,095 5,146 4,269 3,648 3,178 2,778 2,562 2,376 1,670
+========================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Each round took 10 to 15 minutes beside r22's stages and a CI run. After round 10 of the resumed run, 16 rounds after the rebuild's first, 1,670 violations were left, where the unbroken run had 624 after round 15; it was still routing when this was written, and no routed database has come from it yet.
+
 The README's picture is r20's placement:
 
 .. image:: img/layout_small.png

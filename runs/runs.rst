@@ -35,6 +35,8 @@ r21   293f07b global route  81,974  -79.4    -8,455.9   +10.3     41       .    
 r21a  .       placement     75,630  +3.2     0          -9.4      .        .      394.2 x 78.84 um
 r21b  .       global route  82,364  -161.0   -7,308.8   +11.3     247      .      394.2 x 78.84 um
 r21c  .       .             .       .        .          .         .        .      394.2 x 78.84 um
+r22   .       placement     .       -314.5   -136,123.7 -7.4      .        .      394.2 x 78.84 um
+r22b  .       global route  81,009  -65.1    -4,153.5   +10.2     0        .      394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -128,6 +130,15 @@ r21c  .       .             .       .        .          .         .        .    
   cells are standard cells without taps after placement), the gate rules
   with slice fences at a density of 0.5 (rejected at 247 overflows), and
   r21b with the register rule (stopped in global placement).
+- r22 and r22b: the buffers that global placement's timing-driven rounds keep
+  stood outside every unit fence, piled along the fence edges (design review
+  F11; :doc:`r22_repair_buffers_out_of_the_fence_edges`). r22 undid the
+  rounds' repair virtually and placed at -314.5 ps (stopped after placement);
+  r22b took the kept buffers out before legalization, routed globally with
+  6.5% less wire than r20 and no overflow, and ended at -65.1 ps. Both ran
+  from uncommitted changes in worktrees (no commit), from the grid of r20's
+  rebuild; timing and cells are at the last stage each reached. The flow
+  stays r20's.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

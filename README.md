@@ -68,6 +68,21 @@ r20's (`runs/r21_shared_logic_left_to_the_placer.rst`). The router's
 markers in the stalled patch name the slices' own nets, not those of the
 shared logic, so the cause of F11 is still open.
 
+The rebuilt r20's detailed routing was resumed from its snapshot after round
+5 (`make route-resume`). Its first start stopped with DRT-1231 on two scan
+inputs, and a retry in the same session carried the first attempt's markers
+(design review F15), so each retry now starts a fresh session. The resumed run
+begins the router's repair costs again and gains more slowly than the unbroken
+run: 1,670 violations after its round 10, 16 rounds after the rebuild's first, where the unbroken run had 624 after round 15. It was still routing when this was written. Run r22 found where
+the patch of F11 comes from: global placement's timing-driven rounds keep
+6,975 repair buffers that join no fence, so the placer piles them along the
+fence edges, 568 of them in the 5 um above slice 0, which held 86% of its area
+in cells. Taking them out before legalization (r22b) emptied those bands and
+cut the first global route's wire by 6.5%, with no overflow, but ended the
+global-routing stage at -65.1 ps of setup against r20's -5.8 ps, and filled
+slice 0's top rows instead; it has not been routed in detail, so the flow stays
+r20's (`runs/r22_repair_buffers_out_of_the_fence_edges.rst`).
+
 ## Targets and results
 
 Figures from the testbench come from `signoff run --only lock,design,bench,coverage,mutants`
@@ -94,7 +109,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
 | memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, and on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s trial | met on r07 and the trial; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, still routing). The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, stopped with its machine); 1,670 after round 10 of the rebuilt r20's resumed routing, still routing. The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
@@ -202,12 +217,12 @@ package) for `make model`.
 | `make sim` | builds the testbench and runs its runs on the RTL |
 | `make model` | runs the protocol models |
 | `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs slew, capacitance and setup (SS) and hold on the extracted wires (read back as SPEF) and routes the changed nets and those of moved or resized cells again, and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
-| `make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb` | continues detailed routing from the database that `routed` writes after each round (`build/flow/route_snapshots`), for a routing run that was stopped; it writes `routed.odb` and names its snapshot in `route_resume.txt`. Its result differs from that of an unbroken `routed`. It has not been run yet |
+| `make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb` | continues detailed routing from the database that `routed` writes after each round (`build/flow/route_snapshots`), for a routing run that was stopped; it writes `routed.odb` and names its snapshot in `route_resume.txt`. Its rounds begin the router's repair costs again, so its result differs from that of an unbroken `routed`. A session that stops with DRT-1231 (a pin without an access point) takes those nets' wires off its start database and exits with status 3, and a fresh session starts on it, up to three times (design review F15). It ran on r20's round-5 snapshot (record of r20) |
 | `make ir ir-routed` | the flow's own static IR estimate of the functional peak, on the placement and on the routed database, to set beside sign-off's ir check |
 | `make views` | the hand-off views of the routed block (GDS, LEF, Liberty, SPEF, netlists and SDCs) in `build/flow/views`, checked by `scripts/check_views.sh` and listed in `doc/integration.rst` |
 | `make signoff` | the block to GDS, then `signoff run signoff/copepod_tct.toml` (every check, four modes, SS, TT and FF) and the project's own checks: `scan-sim`, `xcheck`, `ir-shift`, `vt-share` and `floorplan-check` on the routed database, summed up in `build/signoff/summary.txt` |
-| `scripts/patch_density.tcl`, `scripts/net_classes.tcl`, `scripts/drc_markers.py` | analysis of routing patches (usage at the head of each): cells, flip-flops and pins per um2 in boxes of a database; the nets of the logic that serves several slices and of the clock; the detailed router's markers by type, layer and net class in boxes. Each stops with exit status 1 on a missing database, an empty class or an unreadable report line |
-| `make ci` | what CI runs (`.ci/run` calls it): the sign-off tool's lock, design, bench, coverage and mutant checks, then the flow through the stitched placement with the floorplan and chain check, every mode's constraints and `signoff run --early`, then `make selftest` |
+| `scripts/patch_density.tcl`, `scripts/net_classes.tcl`, `scripts/drc_markers.py`, `scripts/buffer_map.tcl` | analysis of routing patches (usage at the head of each): cells, flip-flops and pins per um2 in boxes of a database; the nets of the logic that serves several slices and of the clock; the detailed router's markers by type, layer and net class in boxes; a map of the buffers that global placement's repair inserted, with how many stand in each fence. Each stops with exit status 1 on a missing database, an empty class, an unreadable report line or a database without such buffers (seen once: `MAP_PREFIX=nosuchname` stops with status 1) |
+| `make ci` | what CI runs (`.ci/run` calls it): the sign-off tool's lock, design, bench, coverage and mutant checks, and beside them the flow through the stitched placement with the floorplan and chain check, every mode's constraints and `signoff run --early`, then `make selftest` |
 | `make selftest` | the project's own checks on bad inputs, each of which must fail (below) |
 
 `build/` is made on first use; a stage is redone when the content of its
