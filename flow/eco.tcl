@@ -7,7 +7,13 @@
 # and the detailed router completes them around the wires left in place. A net counts as
 # changed when its terminals change, or when the legalizer moved or resized a cell on it,
 # since its wires would then miss the pins.
+# The detailed router can stop with DRT-1231 (a pin without an access point) on a net
+# whose wires were kept. A second detailed_route in the same session keeps the first
+# one's markers (design review F15), so the session then takes those nets' wires off,
+# writes the repaired database to ECO_RETRY and exits with status 3; flow/eco_run.sh then
+# starts a fresh session on it with ECO_ROUTE_ONLY=1, which only routes and reports.
 set corners $::env(ECO_CORNERS)
+set route_only [expr {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY) eq "1"}]
 set scope $::env(ECO_SCOPE)
 source [file join [file dirname [info script]] tct_setup.tcl]
 read_db $::env(ECO_IN)
@@ -34,7 +40,7 @@ if {[lsearch $corners SS] >= 0} {
 
 set block [ord::get_db_block]
 set label "${scope}_[join $corners _]"
-set file [open $out/eco_$label.txt w]
+set file [open $out/eco_$label.txt [expr {$route_only ? "a" : "w"}]]
 proc figures {} {
   format "worst hold %.1f ps, total negative hold %.1f ps, worst setup %.1f ps, total negative setup %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
@@ -75,74 +81,74 @@ proc net_terminals {} {
   return $terminals
 }
 
-annotate eco_${label}_before
-puts $file "ECO scope $scope, corners $corners, on extracted parasitics"
-puts $file "  before: [figures]"
-set instances_before [llength [$block getInsts]]
-set before [net_terminals]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"} {
-  # Slew and capacitance on the extracted wires first: the placement's repair worked on
-  # estimated wires, and sign-off's electrical check on the snapshot of r20's detailed
-  # routing after round 8 found 112 pins over Liberty's 320 ps slew at SS.
-  puts $file "  before design repair: [electrical]"
-  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 65
-  puts $file "  after design repair, before legalization: [electrical]"
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 65
-  puts $file "  after setup repair, before legalization: [figures]"
-}
-repair_timing -hold -hold_margin 5 -max_utilization 65
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-    dict set moved $name 1
+if {!$route_only} {
+  annotate eco_${label}_before
+  puts $file "ECO scope $scope, corners $corners, on extracted parasitics"
+  puts $file "  before: [figures]"
+  set instances_before [llength [$block getInsts]]
+  set before [net_terminals]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
-}
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  set touched [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
-  foreach pin $pins {
-    if {[dict exists $moved [lindex $pin 0]]} {
-      set touched 1
-      break
+
+  global_route -start_incremental
+  if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"} {
+    # Slew and capacitance on the extracted wires first: the placement's repair worked on
+    # estimated wires, and sign-off's electrical check on the snapshot of r20's detailed
+    # routing after round 8 found 112 pins over Liberty's 320 ps slew at SS.
+    puts $file "  before design repair: [electrical]"
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 65
+    puts $file "  after design repair, before legalization: [electrical]"
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 65
+    puts $file "  after setup repair, before legalization: [figures]"
+  }
+  repair_timing -hold -hold_margin 5 -max_utilization 65
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      dict set moved $name 1
     }
   }
-  if {$touched} {
-    lappend changed $net
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    set touched [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+    foreach pin $pins {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set touched 1
+        break
+      }
+    }
+    if {$touched} {
+      lappend changed $net
+    }
   }
-}
-set added [expr {[llength [$block getInsts]] - $instances_before}]
-puts $file "  instances added: $added, moved or resized: [dict size $moved], nets changed: [llength $changed]"
+  set added [expr {[llength [$block getInsts]] - $instances_before}]
+  puts $file "  instances added: $added, moved or resized: [dict size $moved], nets changed: [llength $changed]"
 
-if {[llength $changed]} {
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # The router can stop with DRT-1231 (a pin without an access point) on a net whose
-  # wires were kept. That net's wires are then taken off as well and the route is run
-  # again, at most three times; any other error ends the stage.
-  set attempt 0
-  while {1} {
-    set route_log $out/eco_${label}_route$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $out/eco_${label}_drc.rpt -verbose 1}} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
+  set route_needed [llength $changed]
+} else {
+  puts $file "  fresh session: detailed route of $::env(ECO_IN)"
+  set route_needed 1
+}
+
+if {$route_needed} {
+  set route_log $out/eco_${label}_route.log
+  if {[catch {tee -file $route_log {detailed_route -output_drc $out/eco_${label}_drc.rpt -verbose 1}} message]} {
+    if {![string match *DRT-1231* $message]} {
       error "ECO detailed route: $message"
     }
     set stuck 0
@@ -163,7 +169,10 @@ if {[llength $changed]} {
     if {!$stuck} {
       error "ECO detailed route: DRT-1231 without a net whose wires could be taken off"
     }
-    puts $file "  DRT-1231: wires of $stuck more nets taken off, route attempt [expr {$attempt + 1}]"
+    puts $file "  DRT-1231: wires of $stuck more nets taken off, $::env(ECO_RETRY) written for a fresh session"
+    close $file
+    write_db $::env(ECO_RETRY)
+    exit 3
   }
   annotate eco_${label}_after
 }

@@ -164,13 +164,13 @@ route-resume:
 # ECO on the routed database: setup and hold on extracted wires, all but clk_cfg's paths
 # at SS and FF together, then clk_cfg's paths (hold) at FF alone (flow/eco.tcl)
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/routed.odb FORCE
-	@scripts/stamp.sh $@ $< flow/eco.tcl flow/tct_setup.tcl $(FLOW_SDC)
+	@scripts/stamp.sh $@ $< flow/eco.tcl flow/eco_run.sh flow/tct_setup.tcl $(FLOW_SDC)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	ECO_SCOPE=core ECO_CORNERS="SS FF" ECO_SETUP=1 ECO_IN=$(FLOW_OUT)/routed.odb ECO_OUT=$(FLOW_OUT)/eco_core.odb \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_core.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_core.log; exit 1)
+	  OPENROAD="$(OPENROAD)" flow/eco_run.sh $(FLOW_OUT)/eco_core
 	ECO_SCOPE=cfg ECO_CORNERS=FF ECO_IN=$(FLOW_OUT)/eco_core.odb ECO_OUT=$@ \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_cfg_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_cfg_FF.log; exit 1)
+	  OPENROAD="$(OPENROAD)" flow/eco_run.sh $(FLOW_OUT)/eco_cfg_FF
 	cat $(FLOW_OUT)/eco_core_SS_FF.txt $(FLOW_OUT)/eco_cfg_FF.txt
 
 # Fillers
