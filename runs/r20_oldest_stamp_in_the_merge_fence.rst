@@ -162,6 +162,12 @@ violations                 6,113 6,095 6,095 5,146 4,269 3,648 3,178 2,778 2,562
 
 Each round took 10 to 15 minutes beside r22's stages and a CI run. After round 10 of the resumed run, 16 rounds after the rebuild's first, 1,670 violations were left, where the unbroken run had 624 after round 15; it was still routing when this was written, and no routed database has come from it yet.
 
+It counted 1,184 after round 11 and 935 after round 12, and was ended with
+its session during round 13. Its snapshot after round 12 was routed on in
+single steps through the router's own schedule from row 13 to 106
+violations, and the stages after routing were tried on the result: see
+:doc:`r20t_stepped_routing_trial`.
+
 The README's picture is r20's placement:
 
 .. image:: img/layout_small.png

@@ -37,6 +37,7 @@ r21b  .       global route  82,364  -161.0   -7,308.8   +11.3     247      .    
 r21c  .       .             .       .        .          .         .        .      394.2 x 78.84 um
 r22   .       placement     .       -314.5   -136,123.7 -7.4      .        .      394.2 x 78.84 um
 r22b  .       global route  81,009  -65.1    -4,153.5   +10.2     0        .      394.2 x 78.84 um
+r20t  ffc71a2 trial         81,169  .        .          .         0        106    394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -139,6 +140,13 @@ r22b  .       global route  81,009  -65.1    -4,153.5   +10.2     0        .    
   from uncommitted changes in worktrees (no commit), from the grid of r20's
   rebuild; timing and cells are at the last stage each reached. The flow
   stays r20's.
+- r20t: r20's resumed routing stepped on from its round-12 snapshot through
+  the router's own repair schedule (rows 13 to 37, ``ROUTE_RESUME_ROW``) to
+  106 violations, 74 of them in F11's patch, then the stages after routing
+  without the ECO stage (:doc:`r20t_stepped_routing_trial`). Cells are r20's
+  at the end of global routing (routing adds none); DRC is the router's
+  count in ``routed.odb``. It found F16, the floorplan check's chain trace
+  stopping at hold delay cells.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

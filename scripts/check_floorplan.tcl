@@ -261,10 +261,15 @@ puts "scan flops $scan_flops"
 # none crosses between groups.
 proc through_buffers {net} {
   set loads {}
+  # A buffer whose output is unconnected ends the chain there: no load
+  if {$net eq "NULL"} {
+    return $loads
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    # BUF* and the HB* delay cells that hold repair puts on shift paths both pass A to Y
+    if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
       lappend loads {*}[through_buffers [[$inst findITerm Y] getNet]]
     } else {
       lappend loads [list pin $iterm]

@@ -9,79 +9,52 @@ depends on has committed. It is one flat block, `copepod_tct`, in ASAP7 at
 1.0 GHz, with twelve SRAM macros, full scan in four staggered clock groups and
 memory BIST.
 
-![layout of run r20's detailed routing after round 8 with fillers, the snapshot of the trial r20s: 3,708 router violations left, no ECO, not signed off](runs/img/r20s_route.png)
+![layout of trial r20t: r20 routed in detail to 106 router violations, with fillers, without the ECO stage; not signed off](runs/img/r20t_route.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints,
-scan stitching, the clock tree and the flow to GDS are in place, and `make
-signoff` has run end to end once, on the routed database of run r07 at the
-old outline. Its verdict was SIGNOFF FAIL: 14 checks passed, and routing,
-DRC, LVS, slack, clocks, electrical, IR and SDC were open. No run at the 5:1
-outline of the limits (394.2 x 78.84 um) has finished detailed routing yet,
-so the sign-off figures below are r07's, except where they name the trial
-r20s on a routing snapshot of this outline. Every open item is in
-`signoff/pending`. The RTL is frozen (below).
+scan stitching, the clock tree and the flow to GDS are in place. `make
+signoff` ran end to end on run r07 at the old outline (SIGNOFF FAIL), and
+the stages after routing have now run on the first routed database of the
+5:1 outline of the limits (394.2 x 78.84 um), trial r20t, which left out
+the ECO stage. Every open item is in `signoff/pending`. The RTL is frozen
+(below).
 
 Runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
-hold and placement steps. The timer mixed the SS and FF corners on the
-divided clk_cfg when both were loaded, so hold is now repaired in a stage of
-its own, one clock scope and corner set per session, with about 3,800
-instances where r11 took 11,800 (design review F8). The tree builder had
-padded the configuration clock gates like flops (F9), and the slices are
-balanced again on the global routes (F10). With a tenth of M4 to M7 held back
-in global routing, the first global routes of r16 to r20 leave no overflow
-(F7). The merge network's oldest-stamp registers had escaped its fence (F12):
-with them inside, r20 reads -5.8 ps of setup (TNS -28.2 ps) and +13.5 ps of
-hold at SS on global-route parasitics at the end of the global-routing
-stage, against r19's -103.9 ps, with 81,169 cells.
+hold and placement steps: hold is repaired in a stage of its own, one clock
+scope and corner set per session (design review F8); the tree builder no
+longer pads the configuration clock gates (F9); the slices are balanced on
+the global routes (F10); with a tenth of M4 to M7 held back, the first
+global routes of r16 to r20 leave no overflow (F7); and the merge network's
+oldest-stamp registers are inside its fence (F12). r20 reads -5.8 ps of
+setup (TNS -28.2 ps) and +13.5 ps of hold at SS on global-route parasitics
+at the end of the global-routing stage, with 81,169 cells. `make grt
+FLOW_THREADS=3` rebuilt r20 on a new machine with the same figures at every
+stage.
 
-Detailed routing at this outline has not yet run to the router's own limit.
-r20's global routes were routed twice on twelve threads; both runs gave the
-same count after each of rounds 0 to 15, 624 violations after round 15,
-430 of them in one patch at the top of slice 0's fence
-(`runs/r20_oldest_stamp_in_the_merge_fence.rst`). The second run was still
-routing when this was written, at 146 violations after round 23 (141 after
-round 22). The router now writes its
-database after every round, and the stages after routing were tried on the
-snapshot after round 8 without the ECO stage (trial r20s,
-`runs/r20_snapshot_trial.rst`). There the hand-off views were written and
-read back, sign-off's gate-level runs passed 24 of 24 (the `tap` run's March
-C- BIST of all twelve macros among them), the functional-peak IR read 2.03%
-on VDD and 1.85% on VSS, and the worst shift cycle 0.71% and 0.72%. Its
-sign-off timing read -89.1 ps of setup at SS and -19.3 ps of hold at FF, with
-112 slew violations; its port-register skew items passed, and clock slew at
-TT missed 60 ps on 10 clock pins (71.1 ps). The trial found that the ECO stage and the routed IR
-estimate never read their extraction back, so they timed without wires
-(design review F13); with that fixed, the ECO's repair took setup to +5.1 ps
-and hold to +5.5 ps on the same snapshot before re-routing its nets. No
-routed database of this outline has been through the ECO stage or a whole
-`make signoff` yet.
+r20's detailed routing was resumed from its snapshots. A resume now starts a
+fresh session after DRT-1231 (design review F15), and with
+`ROUTE_RESUME_ROW` it steps on through the router's own repair schedule
+instead of starting its costs again. Stepped from the resumed run's round
+12 (935 violations) through rows 13 to 37, it reached 106 violations; the
+unbroken run of the first machine had 146 after its round 23, the last
+count recorded before its machine was lost. 74 of the 106 lie in
+one patch at the top of slice 0's fence (F11), where global placement's
+timing-driven rounds had piled 568 repair buffers that join no fence above
+the fence edge (run r22). Taking those buffers out before legalization
+(r22b) emptied the band but cost setup at global route, and has not been
+routed in detail, so the flow stays r20's
+(`runs/r22_repair_buffers_out_of_the_fence_edges.rst`).
 
-r20's build folder was lost with its machine. On a new machine, `make grt
-FLOW_THREADS=3` rebuilt r20 from the committed files
-with the same figures at every stage, and its detailed routing repeated
-r20's counts up to round 5, more slowly on this machine. Run r21 found that
-the fence search had put 164 registers and about 900 gates that serve all
-four slices into slice 0's fence (design review F14). Leaving them to the
-placer improved placement, but cost 5% of wire length and left 41 overflows
-at the first global route, so that change was reverted and the flow stays
-r20's (`runs/r21_shared_logic_left_to_the_placer.rst`). The router's
-markers in the stalled patch name the slices' own nets, not those of the
-shared logic, so the cause of F11 is still open.
-
-The rebuilt r20's detailed routing was resumed from its snapshot after round
-5 (`make route-resume`). Its first start stopped with DRT-1231 on two scan
-inputs, and a retry in the same session carried the first attempt's markers
-(design review F15), so each retry now starts a fresh session. The resumed run
-begins the router's repair costs again and gains more slowly than the unbroken
-run: 1,670 violations after its round 10, 16 rounds after the rebuild's first, where the unbroken run had 624 after round 15. It was still routing when this was written. Run r22 found where
-the patch of F11 comes from: global placement's timing-driven rounds keep
-6,975 repair buffers that join no fence, so the placer piles them along the
-fence edges, 568 of them in the 5 um above slice 0, which held 86% of its area
-in cells. Taking them out before legalization (r22b) emptied those bands and
-cut the first global route's wire by 6.5%, with no overflow, but ended the
-global-routing stage at -65.1 ps of setup against r20's -5.8 ps, and filled
-slice 0's top rows instead; it has not been routed in detail, so the flow stays
-r20's (`runs/r22_repair_buffers_out_of_the_fence_edges.rst`).
+Trial r20t (`runs/r20t_stepped_routing_trial.rst`) ran the fillers, the GDS,
+the hand-off views and `make signoff` on that routed database without the
+ECO stage, whose detailed route would have run for hours on the 106
+violations. It found that the floorplan check's chain trace stopped at the
+hold stage's delay cells (F16, fixed); the scan simulation passed all 32
+chains there. Sign-off's gate-level runs passed 24 of 24 on its routed
+netlist, the `tap` run's March C- BIST of all twelve macros among them, and
+its DRC deck found no marker in a judged rule on the 64 windows it drew; the
+timing, clock, electrical, IR and LVS checks were still running when this
+was written.
 
 ## Targets and results
 
@@ -109,7 +82,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
 | memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, and on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s trial | met on r07 and the trial; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, stopped with its machine); 1,670 after round 10 of the rebuilt r20's resumed routing, still routing. The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route | missed |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, the last count recorded before its machine was lost); 106 in r20t, r20's resumed routing stepped from round 12 through the router's schedule rows 13 to 37 (end-of-line keep-out 33, metal spacing 32, shorts 26, end-of-line spacing 10, cut spacing 5; 74 in F11's patch). Sign-off drc on r20t: no marker in a judged rule on 64 of the die's 320 windows. The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route; r20t | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
