@@ -351,32 +351,32 @@ OKAY, or SLVERR for an address that is not in the table (reads then return
 0). Address bits 1:0 are ignored and ``axi_wstrb`` selects the bytes written.
 Writes to read-only registers are ignored with OKAY.
 
-======= ============= ==== ================= ==============================================================
-address name          type reset             fields
-======= ============= ==== ================= ==============================================================
-0x000   BLOCK_ID      RO   0x54435401        block identifier
-0x004   PARAMS        RO   see fields        [7:0] IDS, [15:8] lane depth (8), [23:16] generation bits (8)
-0x010   MAX_OPEN      RW   IDS               [7:0] most IDs outside FREE; values above IDS act as IDS
-0x014   CLOSE_TIMEOUT RW   0xFFFF            [15:0] cycles in CLOSING before a TIMEOUT notice; 0 disables
-0x018   LANE_CREDITS  RW   8                 [3:0] credits each lane returns after core reset; 0 acts as 1,
-                                             above 8 as 8; taken when core reset ends; reads back as
-                                             written
-0x020   STATUS        RO   0                 [0] n_up, [15:8] IDs outside FREE, [23:16] IDs in CLOSING that
-                                             have timed out
-0x024   ERROR_FLAGS   W1C  0                 one bit for each error kind below, set when it occurs
-0x028   TIMEOUT_ID    RO   0                 [6:0] lowest timed-out ID still in CLOSING, [31] valid
-0x030   COMMITS       RO   0                 [31:0] commit records sent, modulo 2^32
-0x034   BEGIN_FULL    RO   0                 [15:0] BEGINs answered full, saturating
-0x040+4k ERROR_COUNT_k RW  0                 [15:0] errors of kind k, saturating; any write clears it
-0x080   INSPECT_ID    RW   0                 [6:0] ID shown by INSPECT_STATE and INSPECT_COUNTS
-0x084   INSPECT_STATE RO   0                 [2:0] state (0 FREE, 1 OPEN, 2 CLOSING, 3 COMMIT_SENT,
-                                             4 DRAINING), [3] close counted, [4] COMMITTED notice pending,
-                                             [5] timed out, [15:8] generation, [21:16] requester,
-                                             [30:24] number of IDs it waits for
-0x088   INSPECT_COUNTS RO  0                 [9:0] log count, [25:16] data count
-0x0C0   MBIST_STATUS  RO   0                 [0] running, [1] done, [2] any macro failed, [27:16] failed
-                                             macro k at bit 16+k
-======= ============= ==== ================= ==============================================================
+======== ============== ==== ================= ==============================================================
+address  name           type reset             fields
+======== ============== ==== ================= ==============================================================
+0x000    BLOCK_ID       RO   0x54435401        block identifier
+0x004    PARAMS         RO   see fields        [7:0] IDS, [15:8] lane depth (8), [23:16] generation bits (8)
+0x010    MAX_OPEN       RW   IDS               [7:0] most IDs outside FREE; values above IDS act as IDS
+0x014    CLOSE_TIMEOUT  RW   0xFFFF            [15:0] cycles in CLOSING before a TIMEOUT notice; 0 disables
+0x018    LANE_CREDITS   RW   8                 [3:0] credits each lane returns after core reset; 0 acts as 1,
+                                               above 8 as 8; taken when core reset ends; reads back as
+                                               written
+0x020    STATUS         RO   0                 [0] n_up, [15:8] IDs outside FREE, [23:16] IDs in CLOSING that
+                                               have timed out
+0x024    ERROR_FLAGS    W1C  0                 one bit for each error kind below, set when it occurs
+0x028    TIMEOUT_ID     RO   0                 [6:0] lowest timed-out ID still in CLOSING, [31] valid
+0x030    COMMITS        RO   0                 [31:0] commit records sent, modulo 2^32
+0x034    BEGIN_FULL     RO   0                 [15:0] BEGINs answered full, saturating
+0x040+4k ERROR_COUNT_k  RW   0                 [15:0] errors of kind k, saturating; any write clears it
+0x080    INSPECT_ID     RW   0                 [6:0] ID shown by INSPECT_STATE and INSPECT_COUNTS
+0x084    INSPECT_STATE  RO   0                 [2:0] state (0 FREE, 1 OPEN, 2 CLOSING, 3 COMMIT_SENT,
+                                               4 DRAINING), [3] close counted, [4] COMMITTED notice pending,
+                                               [5] timed out, [15:8] generation, [21:16] requester,
+                                               [30:24] number of IDs it waits for
+0x088    INSPECT_COUNTS RO   0                 [9:0] log count, [25:16] data count
+0x0C0    MBIST_STATUS   RO   0                 [0] running, [1] done, [2] any macro failed, [27:16] failed
+                                               macro k at bit 16+k
+======== ============== ==== ================= ==============================================================
 
 An error in the same cycle as a W1C write of its flag leaves the flag set.
 The fail bits of MBIST_STATUS are valid while its done bit is 1.

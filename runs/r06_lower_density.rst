@@ -15,9 +15,9 @@ but slices 29 and 30 start 15 um further east), and global routing spreads
 its overflow over the whole middle of the strip instead of the west. But
 the wires grew, timing lost 280 ps and the overflow rose by half:
 
-=================================== ============ ============
+=================================== ============================ ============================
                                     r05 (0.62)   r06 (0.50)
-=================================== ============ ============
+=================================== ============================ ============================
 placed setup, ideal clocks (ps)     -29.9        -308.4
 placed TNS (ps)                     -113.3       -247,215.8
 setup after the tree (ps)           -165.5       -393.0
@@ -27,7 +27,7 @@ port registers, spread (ps)         66 and 104   58 and 59
 global route wire length (um)       2,234,036    2,463,753
 overflow, M2 / M4 / M6              131,951 / 126,860 / 46,772   204,410 / 187,102 / 61,033
 overflow, total                     311,196      461,909
-=================================== ============ ============
+=================================== ============================ ============================
 
 ::
 

@@ -18,16 +18,16 @@ Fence assignment
 unit, and the zero-flag registers (named after the top's nets) join their
 bank. Horizontal wire fell by a third, and global-route overflow by 83%:
 
-========================================= ============ ============
+========================================= ============================ ============================
                                           r05 fences   first fix
-========================================= ============ ============
+========================================= ============================ ============================
 horizontal wire at global placement (um)  1,067,139    741,380
 nets longer than 200 um                   1,475        623
 global-route wire length (um)             2,234,036    1,576,148
 overflow, M2 / M4 / M6                    131,951 / 126,860 / 46,772   19,951 / 26,876 / 5,516
 placed setup, ideal clocks (ps)           -29.9        -208.8
 setup after the tree (ps)                 -165.5       -276.6
-========================================= ============ ============
+========================================= ============================ ============================
 
 The overflow left sat in columns over the tag maps and the row macros
 (picture ``img/r07_congestion_first.png``). The macros block M2 to M4, so M6
@@ -117,16 +117,16 @@ The two-round run took 71 minutes and 39 GB on 14 threads, and left 25,538
 violations. Its report lists 24,655 entries, the end-of-line keep-out rule
 stopping at 10,000 (the router's cap for one kind):
 
-==================================== ========
-kind                                 entries
-==================================== ========
+======================================= ========
+kind                                    entries
+======================================= ========
 end-of-line keep-out (Lef58EolKeepOut)  10,000
 metal spacing                           5,061
 short                                   4,797
 end-of-line spacing                     2,534
 cut spacing table                       1,480
 other                                   783
-==================================== ========
+======================================= ========
 
 They lie on M2 (7,422), M3 (7,330) and M4 (5,640), with 1,266 on M5 and
 1,123 on M6. That run then stopped in filler placement (DPL-0050: no filler

@@ -1,5 +1,5 @@
 r08: power grid, tie cells, slice balance and the west row macro
-===============================================================
+================================================================
 
 Run r08 takes the sign-off misses of r07 that the flow can reach before
 detailed routing. The netlist is that of r07 (RTL freeze, commit 88986df).

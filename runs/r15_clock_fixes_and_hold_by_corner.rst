@@ -1,5 +1,5 @@
 r15: configuration gates beside their slice gates, and hold one corner at a time
-===============================================================================
+================================================================================
 
 r15 starts from r14's placement (commit 30ed2c6, same placement stages) and
 runs the tree, its repair, the new hold stage and global routing with the

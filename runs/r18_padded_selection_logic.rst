@@ -1,5 +1,5 @@
 r18: the many-input cells padded in every legalization (stopped by a tool crash)
-===============================================================================
+================================================================================
 
 r18 was to run the flow from the floorplan with every legalization keeping
 one free site on each side of 13 kinds of cells with four or more inputs, in

@@ -104,12 +104,63 @@ of the die's 320 windows: the deck found no marker in a rule that it
 judges, and the check failed only because nothing failed under the pending
 row ``copepod_tct:drc`` any longer, so that row is removed. The deck also
 found 135,731 markers in 18 rules that stock blocks break too, which it
-does not judge. The other checks were still running when this was written.
+does not judge. A second draw of the deck (``signoff run --only drc --seed
+2``, its own output folder) on 64 other windows also passed, with 134,515
+markers in 17 rules that it does not judge. ir passed: the functional peak,
+with every macro at its specified power and the workload bench's peak
+window, reads 2.03% (14.2 mV) on VDD at the west dependents macro (124.98,
+52.99 um) and 1.85% (12.9 mV) on VSS at the east one (269.81, 52.61 um),
+the figures of trial r20s.
+
+``make signoff`` ended in 1 h 33 min with SIGNOFF FAIL: 22 checks passed,
+drc and record failed, and routing, lvs, slack, clocks and electrical stay
+open under their pending rows:
+
+========================================== ==================================================
+check                                      r20t (routed to 106 violations, no ECO stage)
+========================================== ==================================================
+routing                                    the router's 106 violations, in 12 rules
+lvs                                        16 shorts between nets (VDD to ``_002082_``,
+                                           ``_006434_`` and ``_022375_`` first, which the
+                                           routing check lists among the router's shorts);
+                                           the deck traces metal and vias to the cells' pins
+slack, setup                               -94.9 ps in func and mbist at SS, 1,220 of 26,155
+                                           endpoints, -27.62 ns in all (worst slice 0
+                                           ``b_index[4]`` to slice 3 ``look_b_live``); shift
+                                           and capture meet setup
+slack, hold                                -20.1 ps at FF in func, capture and mbist (7
+                                           endpoints, ``open_addr[0]`` to state macro 0's
+                                           ``wd_in[0]``); -2.6 ps at TT (3 endpoints)
+clocks                                     port-register items pass; clock slew at TT 71.2
+                                           ps against 60 ps on 10 of 11,837 clock pins
+                                           (slice 1's ``look_x_sent``), in every mode
+electrical                                 slew over 320 ps on 114 pins at SS, 37 at TT and
+                                           32 at FF, worst 666.2 ps; no capacitance violation
+drc                                        no marker in a judged rule; failed only on its
+                                           pending row, now removed
+record                                     the figures differ from the recorded run r07's
+                                           (this run was not recorded, ``RECORD`` unset)
+========================================== ==================================================
+
+The timing, clock and electrical figures are those of trial r20s on the
+round-8 snapshot within 6 ps and two pins: the routing between
+round 8 and the end moved little that timing sees. They are the figures
+that the ECO stage exists to repair; on the round-8 snapshot its repair
+took setup to +5.1 ps and hold to +5.5 ps and slew to 6 pins before
+re-routing (record of r20s).
+
+``make views`` wrote the twelve hand-off views from ``route.odb``, and
+``scripts/check_views.sh`` read them back and passed (626 ports, 81,895
+nets in the SPEF).
 
 Of the project's own checks on ``route.odb``: the scan simulation passed
 (32 chains of 367 to 368 flops, 11,818 flush bits, two captures of 11,766
-flops each), the four-state reset check and the threshold-voltage share
-passed, and the floorplan check failed all 32 chains because its trace
+flops each), the four-state reset check passed, the threshold-voltage
+share read 3.1% SLVT (2,478 of 81,169 cells), the IR drop of the worst
+shift cycle read 0.71% on VDD (4.99 mV) and 0.72% on VSS (5.03 mV) at a tag
+map 6 macro clock buffer (318.82, 26.19 um), in cycle 10 of the shift
+window (2,986.5 to 2,987.5 ns, 28.4 mW at 1.25 times), against 3.0%, and the floorplan check failed all 32 chains because its trace
 stopped at the hold stage's HB delay cells (design review F16). With the
 trace fixed it passed on the same database: ``chains 32, 11766 flops,
-lengths 367 to 368``.
+lengths 367 to 368`` (``make floorplan-check``, run again after ``make
+signoff``, whose summary still shows the failure).

@@ -50,11 +50,16 @@ the hand-off views and `make signoff` on that routed database without the
 ECO stage, whose detailed route would have run for hours on the 106
 violations. It found that the floorplan check's chain trace stopped at the
 hold stage's delay cells (F16, fixed); the scan simulation passed all 32
-chains there. Sign-off's gate-level runs passed 24 of 24 on its routed
-netlist, the `tap` run's March C- BIST of all twelve macros among them, and
-its DRC deck found no marker in a judged rule on the 64 windows it drew; the
-timing, clock, electrical, IR and LVS checks were still running when this
-was written.
+chains there. Its `make signoff` gave SIGNOFF FAIL with 22 checks passing:
+the gate-level runs passed 24 of 24 on the routed netlist, the `tap` run's
+March C- BIST of all twelve macros among them; the DRC deck found no marker
+in a judged rule on the 64 windows it drew and on 64 others (`--seed 2`);
+the functional-peak IR read 2.03% on VDD and 1.85% on VSS and the worst
+shift cycle 0.71% and 0.72%, inside 2.4% and 3%. Open: the router's 106
+violations and the 16 LVS shorts they make; setup -94.9 ps in func and
+mbist at SS and hold -20.1 ps at FF; clock slew at TT (71.2 ps against 60
+on 10 pins); slew on 114 pins at SS. Those timing figures are what the ECO
+stage repairs, and it has not yet run on a routed database.
 
 ## Targets and results
 
@@ -69,20 +74,20 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | line and branch coverage | 90% each | 99.8% and 99.6% | sign-off coverage, bench of commit 159bca9 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, bench of commit bb06c14 | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +3.0 ps (TNS 0), ideal clocks, at the 5:1 outline | r11 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps. Trial r20s (round-8 snapshot, no ECO), sign-off extracted: setup -89.1 ps in func and mbist at SS (1,221 endpoints), shift and capture met; hold -19.3 ps at FF (7 endpoints); the ECO stage's repair there, before re-routing: setup +5.1 ps, hold +5.5 ps | r07 routed, `make signoff`; r20 global route; r20s trial | missed |
-| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r20, on placement parasitics at SS: slice means 437.4 to 459.7 ps, north port registers 419.7 to 464.3 ps (mean 444.9), south 433.0 to 479.7 ps (mean 447.7). On the global routes after the balance there: slice means 466.7 to 494.9 ps in r20 | r07 routed, `make signoff`; r20 tree and global route | missed (r07); not routed since |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps. Trial r20s (round-8 snapshot, no ECO), sign-off extracted: setup -89.1 ps in func and mbist at SS (1,221 endpoints), shift and capture met; hold -19.3 ps at FF (7 endpoints); the ECO stage's repair there, before re-routing: setup +5.1 ps, hold +5.5 ps. Trial r20t (routed to 106 violations, no ECO), sign-off extracted: setup -94.9 ps in func and mbist at SS (1,220 endpoints, -27.62 ns in all), shift and capture met; hold -20.1 ps at FF (7 endpoints), -2.6 ps at TT | r07 routed, `make signoff`; r20 global route; r20s and r20t trials | missed |
+| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r20, on placement parasitics at SS: slice means 437.4 to 459.7 ps, north port registers 419.7 to 464.3 ps (mean 444.9), south 433.0 to 479.7 ps (mean 447.7). On the global routes after the balance there: slice means 466.7 to 494.9 ps in r20. Trial r20t (routed, no ECO): sign-off's port-register items pass; 67 of its 71 clock items pass, the other 4 being clock slew at TT | r07 routed, `make signoff`; r20 tree and global route; r20t | met on the trial r20t; not yet on a final database |
 | scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368; the floorplan check and the scan simulation (11,818 flush bits, two captures) pass on the routed netlist | r07 routed | met |
-| SLVT share | at most 25% of cells | 3.1% of 91,194 cells | r07 routed, `scripts/vt_share.tcl` | met |
+| SLVT share | at most 25% of cells | 3.1% of 81,169 standard cells (2,478) | r20t routed, `scripts/vt_share.tcl` in `make signoff`; r07: 3.1% of 91,194 | met |
 | utilization | 54% | 53.8% planned at the 5:1 outline for r10b's 16,456 um2 after global routing; 50.2% routed in r07 at the old outline | floorplan of r11; r07 routed | planned; not routed at the new outline |
 | global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
 | outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54% | r11 floorplan | met by the floorplan; not yet judged by sign-off on a routed block |
 | cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 74,665 synthesized at IDS = 96, 11,837 of them flip-flops; 81,169 at the end of r20's global routing, with the tree, hold buffers and repairs and without its 4,872 taps; 87,798 synthesized at IDS = 128 | `make synth` on the frozen RTL; r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
-| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | Trial r20s, sign-off power and ir (118 mW, workload window 323.6 to 2323.6 ns, 81 VDD and 78 VSS bump points of the 5:1 outline): 2.03% on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% on VSS at the east one (269.81, 52.61 um), unscaled; worst standard cells 1.12% and 1.23%. The flow's routed estimate (`make ir-routed`) on the same database: 2.04% and 1.81%. r07 (old outline): 2.83% and 2.76% | r20s trial (round-8 snapshot, no ECO); r07 routed | met on the trial; not yet on a final database |
-| static IR, worst shift cycle | 3% per rail at 1.25 times | Trial r20s: 0.71% VDD and 0.72% VSS at a tag map 6 clock buffer (318.82, 26.19 um), cycle 2986.5 to 2987.5 ns, 28.4 mW at 1.25 times, macros at 0.05 mW. r07: 0.90% and 0.90% | r20s trial, `scripts/ir_shift.sh`; r07 routed | met on the trial; not yet on a final database |
-| no unknown control output after reset | none | none on the routed netlist | r07, `scripts/xcheck.sh` | met |
+| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | Trial r20t (routed, no ECO), sign-off power and ir (workload bench's peak window, every macro at its specified power, 81 VDD and 78 VSS bump points of the 5:1 outline): 2.03% (14.2 mV) on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% (12.9 mV) on VSS at the east one (269.81, 52.61 um), unscaled. Trial r20s (round-8 snapshot, 118 mW, window 323.6 to 2323.6 ns) read the same two figures; worst standard cells 1.12% and 1.23%. The flow's routed estimate (`make ir-routed`) on the same database: 2.04% and 1.81%. r07 (old outline): 2.83% and 2.76% | r20t and r20s trials (no ECO); r07 routed | met on the trials; not yet on a final database |
+| static IR, worst shift cycle | 3% per rail at 1.25 times | Trial r20t (routed, no ECO): 0.71% VDD (4.99 mV) and 0.72% VSS (5.03 mV) at a tag map 6 clock buffer (318.82, 26.19 um), cycle 10 of the shift window, 2986.5 to 2987.5 ns, 28.4 mW at 1.25 times, macros at 0.05 mW; r20s read the same. r07: 0.90% and 0.90% | r20t, `scripts/ir_shift.sh` in `make signoff`; r20s; r07 routed | met on the trials; not yet on a final database |
+| no unknown control output after reset | none | none on the routed netlist | r20t and r07, `scripts/xcheck.sh` in `make signoff` | met |
 | equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
-| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, and on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s trial | met on r07 and the trial; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, the last count recorded before its machine was lost); 106 in r20t, r20's resumed routing stepped from round 12 through the router's schedule rows 13 to 37 (end-of-line keep-out 33, metal spacing 32, shorts 26, end-of-line spacing 10, cut spacing 5; 74 in F11's patch). Sign-off drc on r20t: no marker in a judged rule on 64 of the die's 320 windows. The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route; r20t | missed |
+| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads), and on the routed netlist of trial r20t (routed to 106 violations, without the ECO stage; 1,510 s into a `make signoff` on 12 threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s and r20t trials | met on r07 and the trials; not yet on a final netlist |
+| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, the last count recorded before its machine was lost); 106 in r20t, r20's resumed routing stepped from round 12 through the router's schedule rows 13 to 37 (end-of-line keep-out 33, metal spacing 32, shorts 26, end-of-line spacing 10, cut spacing 5; 74 in F11's patch). Sign-off on r20t: drc found no marker in a judged rule on 64 of the die's 320 windows, nor on 64 others (`--seed 2`); routing lists the router's 106; LVS finds 16 shorts between nets. The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route; r20t | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
