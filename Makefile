@@ -51,18 +51,26 @@ sim: $(SIM_BIN)
 # global placement with the floorplan, constraint and early sign-off checks. CI
 # places without the timing-driven rounds, which take 40 minutes, in a build folder
 # of its own, so its placement is not the product's. The sign-off tool's run and the
-# flow share nothing, so they run side by side; the self-test reads the flow's result.
-# A sign-off run that leaves no exit status counts as failed.
+# flow share nothing, so they run side by side. The self-test reads the flow's stitched
+# placement, so it starts once that is built and runs beside the flow's checks and
+# sign-off's early run. A run that leaves no exit status counts as failed.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
-	@pass=0; fail=0; mkdir -p $(BUILD); rm -f $(BUILD)/ci_signoff.rc; \
+	@pass=0; fail=0; mkdir -p $(BUILD); rm -f $(BUILD)/ci_signoff.rc $(BUILD)/ci_selftest.rc; \
 	( signoff run signoff/copepod_tct.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS) \
 	  > $(BUILD)/ci_signoff.log 2>&1; echo $$? > $(BUILD)/ci_signoff.rc ) & \
-	if $(MAKE) --no-print-directory flow-ci FLOW_OUT=$(BUILD)/flow_ci FLOW_PLACE_QUICK=1; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	if $(MAKE) --no-print-directory $(BUILD)/flow_ci/stitch.odb FLOW_OUT=$(BUILD)/flow_ci FLOW_PLACE_QUICK=1; then \
+	  ( $(MAKE) --no-print-directory selftest > $(BUILD)/ci_selftest.log 2>&1; echo $$? > $(BUILD)/ci_selftest.rc ) & \
+	  if $(MAKE) --no-print-directory flow-ci FLOW_OUT=$(BUILD)/flow_ci FLOW_PLACE_QUICK=1; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	else \
+	  echo "ci: the flow to the stitched placement failed, so flow-ci and the self-test fail"; fail=$$((fail + 1)); \
+	  echo 1 > $(BUILD)/ci_selftest.rc; echo "not run" > $(BUILD)/ci_selftest.log; \
+	fi; \
 	wait; cat $(BUILD)/ci_signoff.log; \
 	if [ "$$(cat $(BUILD)/ci_signoff.rc 2>/dev/null)" = 0 ]; then pass=$$((pass + 1)); else echo "ci: sign-off run failed"; fail=$$((fail + 1)); fi; \
-	if $(MAKE) --no-print-directory selftest; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	cat $(BUILD)/ci_selftest.log; \
+	if [ "$$(cat $(BUILD)/ci_selftest.rc 2>/dev/null)" = 0 ]; then pass=$$((pass + 1)); else echo "ci: self-test failed"; fail=$$((fail + 1)); fi; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail = 0 ]
 

@@ -6,7 +6,7 @@ it and got only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan and the requirements added six more cases (S1 to S6), the protocol
 models found one (P1, with M1 the same case as S2), the flow's runs found
-F1 to F16, and the exception figures of the sign-off run on r07 gave C2. C1
+F1 to F17, and the exception figures of the sign-off run on r07 gave C2. C1
 and C5 are faults of CI and of the testbench rather than of the plan. The
 table gives each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the testbench's ``+test=``
@@ -199,13 +199,18 @@ runs.
    * - F15
      - A detailed route resumed from a snapshot, or run again after the ECO's repair, can stop with DRT-1231, a pin without an access point on a net whose wires the database holds: r20's resume from round 5 stopped so at the end of its first round, on the scan inputs of two flip-flops. Both ``flow/route_resume.tcl`` and ``flow/eco.tcl`` took those nets' wires off and called the router again in the same session, but a second call there keeps the first call's markers and routes: the resume counted 11,518 violations after its first round where the first call had 5,405.
      - medium
-     - Closed in the scripts; the ECO's path has not yet met DRT-1231. ``flow/route_resume.tcl`` takes the wires off, writes its start database again and exits with status 3, and ``make route-resume`` starts a fresh session on it, at most three times. ``flow/eco.tcl`` does the same with its repaired database (``ECO_RETRY``), and ``flow/eco_run.sh`` starts a fresh session on it that only routes and reports (``ECO_ROUTE_ONLY=1``), at most three times.
-     - r20's resumed routing (record of r20): the fresh session routed on without an error, 6,113 violations after its first round. ``flow/eco_run.sh`` with a stand-in for OpenROAD: exit status 3 each time gives three fresh route-only sessions on the retry database and then a failure, status 1 a failure at once, status 0 a pass. The ECO stage has not yet run on a routed database (run r20t left it out)
+     - Closed in the scripts; the ECO's path has not yet met DRT-1231. ``flow/route_resume.tcl`` takes the wires off, writes its start database again and exits with status 3, and ``make route-resume`` starts a fresh session on it, at most three times. The ECO's routing session (``flow/eco_route.tcl``, which only reads a database and routes) does the same with ``ECO_RETRY``, and its make recipe starts a fresh session on it, at most three times.
+     - r20's resumed routing (record of r20): the fresh session routed on without an error, 6,113 violations after its first round. The ECO's retry has not yet been exercised: no ECO route has met DRT-1231
    * - F16
      - The floorplan check's chain trace (``scripts/check_floorplan.tcl`` with ``CHECK_CHAINS``) walked from each scan input through BUF cells only. Hold repair puts HB delay cells on shift paths (3,472 of them in r20t), so on the routed r20t it found no scan load after the first HB cell and failed all 32 chains, while the scan simulation passed every chain on the same database. A buffer with an unconnected output also stopped the check with a Tcl error instead of a failure.
      - medium
      - Closed. The trace passes through HB cells as through BUF cells, and a buffer with no output net ends the chain with a failure.
      - On r20t's ``route.odb``: ``chains 32, 11766 flops, lengths 367 to 368``, passed. On a copy with the output of chain 5's first HB cell disconnected: ``chain 5: 0 scan loads after 0 stages`` and three more failures, status 1
+   * - F17
+     - ``extract_parasitics`` changes the database that it reads. The ECO stage extracted the routed wires, repaired, and then routed the changed nets, in the same session or in a fresh one on the database that it wrote: either way the router's first pass counted 1,813,514 violations by 30% of the block and ran out of the machine's 47 GB. A database written straight after extraction, with no repair (r20t's ``routed.odb``), gave 1,988,273 by 30% in a fresh session, while the same pass on a database that the router itself wrote counted 343 at 30% (r20's round-12 snapshot).
+     - high
+     - No stage writes a database from a session that has extracted. ``flow/extract_spef.tcl`` extracts in a session of its own and writes only a SPEF; the ECO's repair sessions (``flow/eco.tcl``) and the clock-slew stage (``flow/eco_clock.tcl``) run it on their input database and read the SPEF back. The repair sessions no longer route: they take the changed nets' wires off and write their database, and ``flow/eco_route.tcl`` routes all of them once, in a session that only reads a database.
+     - The two failing ECO attempts on r20t and the extraction-only database (their logs stayed in the build folder and are not committed; the counts are quoted in runs/r20e_eco_on_the_routed_database.rst); the ECO run r20e on r20t that follows
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

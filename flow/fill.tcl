@@ -1,6 +1,6 @@
 # Filler cells on the routed and repaired database
 source [file join [file dirname [info script]] tct_setup.tcl]
-read_db $out/eco.odb
+read_db $out/eco_routed.odb
 
 # Filler cells
 # The kit's fillers carry only the supply rails, so they go in after routing. Each gap

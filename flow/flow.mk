@@ -23,7 +23,7 @@ cts: $(FLOW_OUT)/cts.odb
 hold: $(FLOW_OUT)/hold.odb
 grt: $(FLOW_OUT)/grt.odb
 routed: $(FLOW_OUT)/routed.odb
-eco: $(FLOW_OUT)/eco.odb
+eco: $(FLOW_OUT)/eco_routed.odb
 route: $(FLOW_OUT)/route.odb
 gds: $(FLOW_OUT)/final.gds
 ir: $(FLOW_OUT)/ir.log
@@ -162,19 +162,46 @@ route-resume:
 	grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/route_resume.log | tail -2
 
 # ECO on the routed database: setup and hold on extracted wires, all but clk_cfg's paths
-# at SS and FF together, then clk_cfg's paths (hold) at FF alone (flow/eco.tcl)
+# at SS and FF together, then clk_cfg's paths (hold) at FF alone (flow/eco.tcl). Each
+# session takes the changed nets' wires off, and flow/eco_route.tcl routes them later.
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/routed.odb FORCE
-	@scripts/stamp.sh $@ $< flow/eco.tcl flow/eco_run.sh flow/tct_setup.tcl $(FLOW_SDC)
+	@scripts/stamp.sh $@ $< flow/eco.tcl flow/extract_spef.tcl flow/tct_setup.tcl $(FLOW_SDC)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	ECO_SCOPE=core ECO_CORNERS="SS FF" ECO_SETUP=1 ECO_IN=$(FLOW_OUT)/routed.odb ECO_OUT=$(FLOW_OUT)/eco_core.odb \
-	  OPENROAD="$(OPENROAD)" flow/eco_run.sh $(FLOW_OUT)/eco_core
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_core.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_core.log; exit 1)
 	ECO_SCOPE=cfg ECO_CORNERS=FF ECO_IN=$(FLOW_OUT)/eco_core.odb ECO_OUT=$@ \
-	  OPENROAD="$(OPENROAD)" flow/eco_run.sh $(FLOW_OUT)/eco_cfg_FF
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco_cfg_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/eco_cfg_FF.log; exit 1)
 	cat $(FLOW_OUT)/eco_core_SS_FF.txt $(FLOW_OUT)/eco_cfg_FF.txt
 
+# Clock-pin slew at TT: a leaf driver over the limit moves to its sinks (flow/eco_clock.tcl)
+$(FLOW_OUT)/eco_clock.stamp: $(FLOW_OUT)/eco.odb FORCE
+	@scripts/stamp.sh $@ $< flow/eco_clock.tcl flow/extract_spef.tcl flow/tct_setup.tcl $(FLOW_SDC)
+
+$(FLOW_OUT)/eco_clock.odb: $(FLOW_OUT)/eco_clock.stamp
+	ECO_IN=$(FLOW_OUT)/eco.odb ECO_OUT=$@ $(OPENROAD) flow/eco_clock.tcl > $(FLOW_OUT)/eco_clock.log 2>&1 \
+	  || (tail -20 $(FLOW_OUT)/eco_clock.log; exit 1)
+	cat $(FLOW_OUT)/eco_clock.txt
+
+# The ECO's nets routed in a session of its own (flow/eco_route.tcl). A session that
+# stops with DRT-1231 exits with status 3 and a fresh one follows, at most three times.
+$(FLOW_OUT)/eco_route.stamp: $(FLOW_OUT)/eco_clock.odb FORCE
+	@scripts/stamp.sh $@ $< flow/eco_route.tcl flow/drt_schedule.tcl flow/tct_setup.tcl
+
+$(FLOW_OUT)/eco_routed.odb: $(FLOW_OUT)/eco_route.stamp
+	@rm -f $(FLOW_OUT)/eco_route.txt; attempt=0; input=$(FLOW_OUT)/eco_clock.odb; while :; do \
+	  ECO_IN=$$input ECO_OUT=$@ ECO_RETRY=$(FLOW_OUT)/eco_route.retry.odb \
+	    $(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/eco_route$$attempt.log 2>&1; rc=$$?; \
+	  if [ $$rc = 0 ]; then break; fi; \
+	  attempt=$$((attempt + 1)); \
+	  if [ $$rc != 3 ] || [ $$attempt -gt 3 ]; then tail -20 $(FLOW_OUT)/eco_route$$((attempt - 1)).log; exit 1; fi; \
+	  echo "eco-route: DRT-1231, fresh session $$attempt"; \
+	  input=$(FLOW_OUT)/eco_route.retry.odb; \
+	done
+	cat $(FLOW_OUT)/eco_route.txt
+
 # Fillers
-$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/eco.odb FORCE
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/eco_routed.odb FORCE
 	@scripts/stamp.sh $@ $< flow/fill.tcl
 
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
@@ -246,11 +273,18 @@ $(FLOW_OUT)/ir_routed.log: $(FLOW_OUT)/route.odb flow/ir.tcl
 	grep -E "PSM|Worstcase|Average" $@
 
 # CI: the legalized global placement with its stitched chains against the floorplan and
-# scan targets, every mode's SDC against the timer's checks, and sign-off's early run. Repair is left to
-# 'make place', which takes too long for CI.
+# scan targets, every mode's SDC against the timer's checks, and sign-off's early run,
+# which runs beside the other two. Repair is left to 'make place', which takes too long
+# for CI.
 flow-ci: $(FLOW_OUT)/stitch.odb
-	CHECK_DB=$< CHECK_CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
+	@rm -f $(FLOW_OUT)/early.rc; \
+	( signoff run signoff/copepod_tct.toml --early $< --out build/signoff/early -j $(FLOW_THREADS) \
+	  > $(FLOW_OUT)/early.log 2>&1; echo $$? > $(FLOW_OUT)/early.rc ) & \
+	status=0; \
+	CHECK_DB=$< CHECK_CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	for mode in $(FLOW_MODES) flow; do \
-	  scripts/check_sdc.sh $< constraints/$$mode.sdc $(FLOW_OUT)/sdc_$$mode.log || exit 1; \
-	done
-	signoff run signoff/copepod_tct.toml --early $< --out build/signoff/early -j $(FLOW_THREADS)
+	  scripts/check_sdc.sh $< constraints/$$mode.sdc $(FLOW_OUT)/sdc_$$mode.log || status=1; \
+	done; \
+	wait; cat $(FLOW_OUT)/early.log; \
+	[ "$$(cat $(FLOW_OUT)/early.rc 2>/dev/null)" = 0 ] || { echo "flow-ci: sign-off's early run failed"; status=1; }; \
+	exit $$status
