@@ -202,14 +202,18 @@ step                        run                                              res
 whole ``make views``        trial r20s: the snapshot of r20's detailed       all twelve files written;
                             routing after round 8 (3,708 router violations), ``check_views.sh`` passed
                             fillers in, without the ECO stage                (626 ports, 81,895 SPEF nets)
+whole ``make views``        trial r20t: r20 routed on to 106 router          all twelve files written;
+                            violations, fillers in, without the ECO stage    ``check_views.sh`` passed
+                                                                             (626 ports, 81,895 SPEF nets)
 SDC and Liberty steps       r17's global-routed database, without            check passed on every view
                             parasitics, by hand                              but the SPEF
 =========================== ================================================ ===========================
 
 No routed database of the 5:1 outline has finished detailed routing, so no
 view has yet been written from the block that will be handed off. The views
-of the trial are not committed and serve only to show that every step runs on
-a routed database of this outline (``runs/r20_snapshot_trial.rst``).
+of the trials are not committed and serve only to show that every step runs on
+a routed database of this outline (``runs/r20_snapshot_trial.rst``,
+``runs/r20t_stepped_routing_trial.rst``).
 
 Supply figures
 ~~~~~~~~~~~~~~

@@ -8,7 +8,8 @@
 # of its own, after every repair session and the clock-slew stage (flow/eco_clock.tcl),
 # around the wires left in place. A net counts as changed when its terminals change, or
 # when the legalizer moved or resized a cell on it, since its wires would then miss the
-# pins. A session reads ECO_IN and writes ECO_OUT.
+# pins; a swap to another threshold-voltage flavour of the same cell changes no pin and
+# counts as neither. A session reads ECO_IN and writes ECO_OUT.
 # The wires are extracted in a separate session (flow/extract_spef.tcl) and read here as
 # SPEF, since a database written from a session that ran extract_parasitics shows the
 # router some two million violations (design review F17). A second repair session reads
@@ -75,6 +76,16 @@ proc annotate {name db} {
   }
 }
 
+# A cell's layout apart from its threshold-voltage flavour. The kit's three libraries
+# (L, R, SL) draw each of their 212 cells alike but for the implant layer of its
+# obstructions (compared in the LEFs), so a swap between flavours leaves every pin where
+# it was and its nets' wires valid. On r20t the repair swapped 474 cells so.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {_ASAP7_75t} name
+  return $name
+}
+
+# Each net's terminals before the repair, to find the nets that it changes
 proc net_terminals {} {
   set terminals [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -91,7 +102,7 @@ set instances_before [llength [$block getInsts]]
 set before [net_terminals]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
 }
 
 global_route -start_incremental
@@ -113,7 +124,7 @@ set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+  if {[dict get $cells_before $name] ne [list [$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]} {
     dict set moved $name 1
   }
 }
