@@ -6,7 +6,7 @@ it and got only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan and the requirements added six more cases (S1 to S6), the protocol
 models found one (P1, with M1 the same case as S2), the flow's runs found
-F1 to F17, and the exception figures of the sign-off run on r07 gave C2. C1
+F1 to F18, and the exception figures of the sign-off run on r07 gave C2. C1
 and C5 are faults of CI and of the testbench rather than of the plan. The
 table gives each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the testbench's ``+test=``
@@ -210,7 +210,12 @@ runs.
      - ``extract_parasitics`` changes the database that it reads. The ECO stage extracted the routed wires, repaired, and then routed the changed nets, in the same session or in a fresh one on the database that it wrote: either way the router's first pass counted 1,813,514 violations by 30% of the block and ran out of the machine's 47 GB. A database written straight after extraction, with no repair (r20t's ``routed.odb``), gave 1,988,273 by 30% in a fresh session, while the same pass on a database that the router itself wrote counted 343 at 30% (r20's round-12 snapshot).
      - high
      - No stage writes a database from a session that has extracted. ``flow/extract_spef.tcl`` extracts in a session of its own and writes only a SPEF; the ECO's repair sessions (``flow/eco.tcl``) and the clock-slew stage (``flow/eco_clock.tcl``) run it on their input database and read the SPEF back. The repair sessions no longer route: they take the changed nets' wires off and write their database, and ``flow/eco_route.tcl`` routes all of them once, in a session that only reads a database.
-     - The two failing ECO attempts on r20t and the extraction-only database (their logs stayed in the build folder and are not committed; the counts are quoted in runs/r20e_eco_on_the_routed_database.rst); the ECO run r20e on r20t that follows
+     - Run r20e (``runs/r20e_eco_on_the_routed_database.rst``): the two failing attempts and the extraction-only database, and the attempt with the fix, whose route started at 28,909 violations instead of millions. That count comes from routing 2,104 nets into a full routing with rows meant for the last few hundred markers, which is open (the route's rows), not from extraction
+   * - F18
+     - Clock slew at the registers' clock pins breaks 60 ps at TT on one leaf net of slice 1, ``clknet_4_10__leaf_clk_slice12_regs``: its BUFx12 stood 15 um east of its ten registers, which span 20 um from north to south, and the ten pins read 64.7 to 71.2 ps (r20s and r20t, in every mode). The tree builder placed it so; no later stage repairs clock nets.
+     - medium
+     - Open. ``flow/eco_clock.tcl`` (commit 4208f21) extracts the routed wires at TT and moves the driving buffer of any leaf whose register clock pins exceed 55 ps to the centre of its sinks, legalizing only that buffer; the ECO route then routes its two nets again.
+     - Run r20e: the stage found the same ten pins (69.0 ps with the flow's extraction) and moved the buffer from (131.27, 55.08) to (115.67, 53.46) um; the nets were not routed again, so no slew after the move has been measured
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

@@ -40,6 +40,7 @@ foreach net [$block getNets] {
 }
 set file [open $out/eco_route.txt a]
 puts $file "ECO route of $::env(ECO_IN): $unrouted nets without wires"
+flush $file
 
 set route_log $out/eco_route_route.log
 set route_args [list -output_drc $out/eco_route_drc.rpt -verbose 1]

@@ -38,6 +38,7 @@ r21c  .       .             .       .        .          .         .        .    
 r22   .       placement     .       -314.5   -136,123.7 -7.4      .        .      394.2 x 78.84 um
 r22b  .       global route  81,009  -65.1    -4,153.5   +10.2     0        .      394.2 x 78.84 um
 r20t  ffc71a2 trial         81,169  .        .          .         0        106    394.2 x 78.84 um
+r20e  4208f21 ECO trial     81,291  +5.2     0          +5.9      .        28,909 394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -147,6 +148,12 @@ r20t  ffc71a2 trial         81,169  .        .          .         0        106  
   at the end of global routing (routing adds none); DRC is the router's
   count in ``routed.odb``. It found F16, the floorplan check's chain trace
   stopping at hold delay cells.
+- r20e: the ECO stage on r20t's routed database (:doc:`r20e_eco_on_the_routed_database`).
+  Timing is the repair's on the extracted wires before the changed nets were
+  routed again (SS and FF); cells are r20t's plus the 122 the repair added;
+  DRC is the router's count after its pass over the 2,104 nets whose wires
+  the repair and the clock stage took off, where the route was stopped. It
+  found F17, extraction changing the database it reads.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

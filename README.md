@@ -16,7 +16,8 @@ scan stitching, the clock tree and the flow to GDS are in place. `make
 signoff` ran end to end on run r07 at the old outline (SIGNOFF FAIL), and
 the stages after routing have now run on the first routed database of the
 5:1 outline of the limits (394.2 x 78.84 um), trial r20t, which left out
-the ECO stage. Every open item is in `signoff/pending`. The RTL is frozen
+the ECO stage; the ECO stage has since run on it to the point of routing
+(r20e), without a routed result. Every open item is in `signoff/pending`. The RTL is frozen
 (below).
 
 Runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
@@ -59,7 +60,19 @@ shift cycle 0.71% and 0.72%, inside 2.4% and 3%. Open: the router's 106
 violations and the 16 LVS shorts they make; setup -94.9 ps in func and
 mbist at SS and hold -20.1 ps at FF; clock slew at TT (71.2 ps against 60
 on 10 pins); slew on 114 pins at SS. Those timing figures are what the ECO
-stage repairs, and it has not yet run on a routed database.
+stage repairs.
+
+Run r20e (`runs/r20e_eco_on_the_routed_database.rst`) ran the ECO stage on
+r20t's routed database. Its repair, on the wires extracted as sign-off
+reads them, took setup from -94.9 to +5.2 ps and hold from -20.1 to +5.9 ps
+at SS and FF, and slew violations from 114 to 5, before routing; a new
+clock-slew stage moved the leaf driver behind the 10 slow clock pins to its
+registers (F18). Routing the changed nets again failed twice with about two
+million router violations, because `extract_parasitics` changes the
+database that it reads (F17); extraction now runs in a session of its own.
+The third attempt's route started at 28,909 violations and was stopped: the
+route steps only the schedule's last rows, meant for a few hundred markers.
+No sign-off run followed, and the block's figures stay r20t's.
 
 ## Targets and results
 
@@ -74,7 +87,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | line and branch coverage | 90% each | 99.8% and 99.6% | sign-off coverage, bench of commit 159bca9 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, bench of commit bb06c14 | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +3.0 ps (TNS 0), ideal clocks, at the 5:1 outline | r11 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps. Trial r20s (round-8 snapshot, no ECO), sign-off extracted: setup -89.1 ps in func and mbist at SS (1,221 endpoints), shift and capture met; hold -19.3 ps at FF (7 endpoints); the ECO stage's repair there, before re-routing: setup +5.1 ps, hold +5.5 ps. Trial r20t (routed to 106 violations, no ECO), sign-off extracted: setup -94.9 ps in func and mbist at SS (1,220 endpoints, -27.62 ns in all), shift and capture met; hold -20.1 ps at FF (7 endpoints), -2.6 ps at TT | r07 routed, `make signoff`; r20 global route; r20s and r20t trials | missed |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps. Trial r20s (round-8 snapshot, no ECO), sign-off extracted: setup -89.1 ps in func and mbist at SS (1,221 endpoints), shift and capture met; hold -19.3 ps at FF (7 endpoints); the ECO stage's repair there, before re-routing: setup +5.1 ps, hold +5.5 ps. Trial r20t (routed to 106 violations, no ECO), sign-off extracted: setup -94.9 ps in func and mbist at SS (1,220 endpoints, -27.62 ns in all), shift and capture met; hold -20.1 ps at FF (7 endpoints), -2.6 ps at TT. Run r20e, the ECO stage's repair on r20t's extracted wires (SS and FF together), before re-routing: setup +5.2 ps, hold +5.9 ps; its route was stopped | r07 routed, `make signoff`; r20 global route; r20s and r20t trials; r20e | missed |
 | clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r20, on placement parasitics at SS: slice means 437.4 to 459.7 ps, north port registers 419.7 to 464.3 ps (mean 444.9), south 433.0 to 479.7 ps (mean 447.7). On the global routes after the balance there: slice means 466.7 to 494.9 ps in r20. Trial r20t (routed, no ECO): sign-off's port-register items pass; 67 of its 71 clock items pass, the other 4 being clock slew at TT | r07 routed, `make signoff`; r20 tree and global route; r20t | met on the trial r20t; not yet on a final database |
 | scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368; the floorplan check and the scan simulation (11,818 flush bits, two captures) pass on the routed netlist | r07 routed | met |
 | SLVT share | at most 25% of cells | 3.1% of 81,169 standard cells (2,478) | r20t routed, `scripts/vt_share.tcl` in `make signoff`; r07: 3.1% of 91,194 | met |
@@ -194,7 +207,7 @@ package) for `make model`.
 |---|---|
 | `make sim` | builds the testbench and runs its runs on the RTL |
 | `make model` | runs the protocol models |
-| `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs slew, capacitance and setup (SS) and hold on the extracted wires (extracted in a session of their own, `flow/extract_spef.tcl`, and read back as SPEF; design review F17), moves the driver of any clock leaf whose register clock pins exceed 55 ps at TT to its sinks (`flow/eco_clock.tcl`), and then routes the changed nets and those of moved or resized cells again in a session of its own (`flow/eco_route.tcl`: one pass over the missing wires and rows 38 to 40 of the router's schedule; after DRT-1231 a fresh session, at most three times), and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
+| `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs slew, capacitance and setup (SS) and hold on the extracted wires (extracted in a session of their own, `flow/extract_spef.tcl`, and read back as SPEF; design review F17; a swap between threshold-voltage flavours changes no net), moves the driver of any clock leaf whose register clock pins exceed 55 ps at TT to its sinks (`flow/eco_clock.tcl`), and then routes the changed nets and those of moved or resized cells again in a session of its own (`flow/eco_route.tcl`: one pass over the missing wires and rows 38 to 40 of the router's schedule, too few for a repair of r20e's size (open); after DRT-1231 a fresh session, at most three times), and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
 | `make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb` | continues detailed routing from the database that `routed` writes after each round (`build/flow/route_snapshots`), for a routing run that was stopped; it writes `routed.odb` and names its snapshot in `route_resume.txt`. Its rounds begin the router's repair costs again, so its result differs from that of an unbroken `routed`. A session that stops with DRT-1231 (a pin without an access point) takes those nets' wires off its start database and exits with status 3, and a fresh session starts on it, up to three times (design review F15). With `ROUTE_RESUME_ROW=N` (13 to 64) the session runs one check pass that finds the snapshot's violations and then steps through the router's own repair schedule from row N with that row's costs, instead of starting the costs again; with `ROUTE_RESUME_UNTIL` (seconds since 1970) as well, it ends before a row that would run past that time, since the router writes no snapshot between steps. It ran on r20's round-5 snapshot, and stepped from row 13 on the resumed run's round-12 snapshot (record of r20) |
 | `make ir ir-routed` | the flow's own static IR estimate of the functional peak, on the placement and on the routed database, to set beside sign-off's ir check |
 | `make views` | the hand-off views of the routed block (GDS, LEF, Liberty, SPEF, netlists and SDCs) in `build/flow/views`, checked by `scripts/check_views.sh` and listed in `doc/integration.rst` |
