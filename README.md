@@ -213,7 +213,7 @@ package) for `make model`.
 | `make views` | the hand-off views of the routed block (GDS, LEF, Liberty, SPEF, netlists and SDCs) in `build/flow/views`, checked by `scripts/check_views.sh` and listed in `doc/integration.rst` |
 | `make signoff` | the block to GDS, then `signoff run signoff/copepod_tct.toml` (every check, four modes, SS, TT and FF) and the project's own checks: `scan-sim`, `xcheck`, `ir-shift`, `vt-share` and `floorplan-check` on the routed database, summed up in `build/signoff/summary.txt` |
 | `scripts/patch_density.tcl`, `scripts/net_classes.tcl`, `scripts/drc_markers.py`, `scripts/buffer_map.tcl` | analysis of routing patches (usage at the head of each): cells, flip-flops and pins per um2 in boxes of a database; the nets of the logic that serves several slices and of the clock; the detailed router's markers by type, layer and net class in boxes; a map of the buffers that global placement's repair inserted, with how many stand in each fence. Each stops with exit status 1 on a missing database, an empty class, an unreadable report line or a database without such buffers (seen once: `MAP_PREFIX=nosuchname` stops with status 1) |
-| `make ci` | what CI runs (`.ci/run` calls it): the sign-off tool's lock, design, bench, coverage and mutant checks, and beside them the flow through the stitched placement with the floorplan and chain check, every mode's constraints and `signoff run --early`, then `make selftest` |
+| `make ci` | what CI runs (`.ci/run` calls it): the sign-off tool's lock, design, bench, coverage and mutant checks, and beside them the flow through the stitched placement, then side by side the floorplan and chain check with every mode's constraints, `signoff run --early` and `make selftest` |
 | `make selftest` | the project's own checks on bad inputs, each of which must fail (below) |
 
 `build/` is made on first use; a stage is redone when the content of its
@@ -227,7 +227,7 @@ outputs or no core clock, a database with a west pin on the north edge and two
 flops swapped between scan groups, a chain table that lost a flop, and a
 database whose `axi_bvalid` flop is never reset. Each check must fail with the
 message that names the fault, and the unchanged inputs must pass where that is
-cheap. CI runs it after the flow, in about two minutes. The flush of a chain
+cheap. CI runs it beside the flow's checks once the stitched placement is built, in about two minutes. The flush of a chain
 cut short and the IR drop of the worst shift cycle, held to a limit of 0.1%,
 take about 27 minutes more, so they run only with `make selftest
 SELFTEST_LONG=1`. With `SELFTEST_VIEWS=1` the views check must pass on the
