@@ -1,6 +1,5 @@
 # The detailed router's search-and-repair schedule, rows 13 to 64, and a session that
-# steps through it one row at a time (drt::step_dr). Sourced by flow/route_resume.tcl
-# and flow/eco.tcl.
+# steps through it one row at a time (drt::step_dr). Sourced by flow/route_resume.tcl.
 # The rows are the router's default schedule (its strategy() table, rows 13 to 64) with
 # its default costs, route-shape cost 8 and marker cost 32: size, offset, maze iterations,
 # DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode (0 DRC, 1 all, 2 near

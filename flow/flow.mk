@@ -186,7 +186,7 @@ $(FLOW_OUT)/eco_clock.odb: $(FLOW_OUT)/eco_clock.stamp
 # The ECO's nets routed in a session of its own (flow/eco_route.tcl). A session that
 # stops with DRT-1231 exits with status 3 and a fresh one follows, at most three times.
 $(FLOW_OUT)/eco_route.stamp: $(FLOW_OUT)/eco_clock.odb FORCE
-	@scripts/stamp.sh $@ $< flow/eco_route.tcl flow/drt_schedule.tcl flow/tct_setup.tcl
+	@scripts/stamp.sh $@ $< flow/eco_route.tcl flow/tct_setup.tcl
 
 $(FLOW_OUT)/eco_routed.odb: $(FLOW_OUT)/eco_route.stamp
 	@rm -f $(FLOW_OUT)/eco_route.txt; attempt=0; input=$(FLOW_OUT)/eco_clock.odb; while :; do \
