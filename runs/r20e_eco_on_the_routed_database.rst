@@ -93,9 +93,12 @@ What follows
 - The swaps between threshold-voltage flavours no longer send their nets to
   the router (commit 3a02220): 474 of the 748 cells changed only that.
 - The ECO route starts from a state like an early round, so it needs the
-  schedule's early rows, not rows 38 to 40; ``flow/eco_route.tcl`` still
-  steps rows 38 to 40, chosen for a few hundred markers, and that choice is
-  wrong for a repair of this size. It is open.
+  schedule's early rows, not rows 38 to 40. Since commit 3ee12f3,
+  ``flow/eco_route.tcl`` runs the router's own schedule, as the routing stage
+  does: with wires already in the database its first three rounds route only
+  the nets without wires, and its markers are then repaired from row 3's costs
+  on, to round 37 at most, with a snapshot after each round. It has not yet
+  run.
 - The repair itself is in reach: setup and hold met with 5 ps of margin on
   the extracted wires of r20t, before routing.
 
