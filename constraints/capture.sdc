@@ -44,14 +44,15 @@ set_multicycle_path -setup -end 7 -from [get_ports scan_en]
 # Hold stays at the capture edge that launched the change
 set_multicycle_path -hold -end 6 -from [get_ports scan_en]
 
-# Resets
-# In scan mode the resets bypass their synchronizers and reach every flop. The tester
-# changes them only between capture pulses, 8 ns apart, so half that period bounds them.
+# Resets on the group clocks
+# In scan mode the resets bypass their synchronizers and reach every flop. The registers
+# on the group clocks sample only at capture pulses, 8 ns apart, and the tester changes
+# the resets only between them, so half that period bounds these paths.
 set outside $core_outside
-set_input_delay {*}$outside -max 0 [get_ports {core_rst_n cfg_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_input_delay {*}$outside -max 0 [get_ports cfg_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to [get_clocks clk_capture*]
 # Static between capture pulses, so the hold check has no meaning
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [get_clocks clk_capture*]
 
 source [file join $here tct_tap.tcl]

@@ -7,8 +7,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en stays 1 for the whole shift, so every group gate fires at its own phase.
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds both resets released while it shifts.
-set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
+# The tester holds cfg_rst_n released while it shifts.
+set_case_analysis 1 [get_ports cfg_rst_n]
 
 # clk_core
 # It still clocks the phase counter, the scan enable register and the synchronizers.
@@ -42,5 +42,12 @@ create_clock -name tck -period 20000 [get_ports tap_tck]
 source [file join $here tct_common.tcl]
 
 source [file join $here tct_scan.tcl]
+
+# Core reset on the group clocks
+# With scan_en at 1 the scan flops take their scan inputs, so the reset reaches their D
+# pins only for capture, which bounds it (capture.sdc). It gets the same bound here.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks clk_shift*]
+# Shifting flops never sample these D pins, so the hold check has no meaning
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks clk_shift*]
 
 source [file join $here tct_tap.tcl]

@@ -17,6 +17,21 @@ proc sync_inputs {instance} {
   return [get_pins "$instance.stage*/D"]
 }
 
+# Data pins of the phase counter and the scan enable registers, the clock and reset
+# unit's flops outside its synchronizers
+proc phase_inputs {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name =~ DFF*" u_clock_reset.*] {
+    if {![string match *_sync.* [get_full_name $cell]]} {
+      lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  if {[llength $pins] != 5} {
+    error "phase_inputs: found [llength $pins] of the 5 registers"
+  }
+  return $pins
+}
+
 # Driver of test_en, the scan enable register's output behind any inverters
 proc scan_enable_output {} {
   return [get_pins -of_objects [get_nets test_en] -filter "direction == output"]

@@ -27,6 +27,14 @@ set outside $core_outside
 set_input_delay {*}$outside -max 3500 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 
+# Core reset on clk_core
+# In scan mode core_rst_n bypasses its synchronizer. The phase counter and the scan
+# enable registers take its rise at the next clk_core edge, which ends phase 0 and
+# places every group's shift edges, so these paths keep a single-cycle setup and hold.
+# The tester drives the pin from the rising edge of clk_core, settled by 450 ps.
+set_input_delay {*}$outside -max 450 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
 # Functional pins on the group clocks
 # The registers behind a pin follow the slices, not the interface, so one pin can reach
 # several groups, and the AXI4-Lite pins reach the configuration clocks. A pin gets its

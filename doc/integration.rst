@@ -83,14 +83,14 @@ Ordering rules for the partners
   returns the write completion that lets the core close the transaction. The
   block counts every issue sampled at or before the edge at which the CLOSE is
   accepted, so this rule is what makes the commit wait for every log persist.
-- A tag is issued again at the earliest in the cycle after its
+- A tag is issued again at the earliest in the pair that carries its
   acknowledgment.
 - A DEPEND names its B no later than 3,000 clk_core cycles (3 us) after B's
   BEGIN response. Generations are 8 bits wide and an ID lives at least 12
   cycles, so within that time a generation cannot come round again and a late
   DEPEND cannot be taken for a newer transaction.
 - The block cannot resolve a cycle of dependencies. Software breaks such a
-  cycle after a TIMEOUT notice.
+  cycle after a TIMEOUT notice, by a core reset, which ends every transaction.
 
 Memory BIST
 -----------
@@ -105,7 +105,10 @@ Scan
 ----
 
 The tester holds ``scan_mode`` at 1 for both the shift and capture modes and
-changes ``scan_en`` only between eight-cycle periods of clk_core. The block
+changes ``scan_en`` only between eight-cycle periods of clk_core. It
+changes ``core_rst_n`` within 450 ps after a rising edge of clk_core, so that
+phase 0 ends at the next edge (see the interface's Scan section), and
+changes either reset only between capture pulses. The block
 samples scan_en at the start of each period and then keeps every scan-group
 clock stopped for a whole period, so the pattern must leave one period free at
 each change between shift and capture. clk_core runs at full speed in both

@@ -170,7 +170,7 @@ tap_trst_n   the TAP controller and its instruction register  everything else
 While a domain is in reset its ports accept nothing. In core reset
 ``n_up`` and every ``s_chc_up`` are 0, no credits are returned,
 ``n_open_ready`` and ``n_req_ready`` are 0 and every north valid output is 0.
-``n_cdone_valid`` is ignored. In cfg reset every AXI ready and valid output
+``n_cdone_valid`` is ignored. It is taken from the edge at which n_up rises. In cfg reset every AXI ready and valid output
 is 0. The TAP is reset asynchronously by tap_trst_n, with TCK stopped or
 running.
 
@@ -258,7 +258,9 @@ reset, then one more for each life, modulo 256) with ``ok`` = 1. When no ID
 qualifies, the response has ``ok`` = 0, ID 0 and generation 0, and the BEGIN
 is counted in BEGIN_FULL; the block never holds a BEGIN for lack of an ID.
 Responses come in the order of the BEGINs, and a BEGIN's commit-record address
-and user tag are kept for the ID's life.
+and user tag are kept for the ID's life. A BEGIN can be accepted in every
+cycle while responses are taken at once. A request may name the ID from the
+edge at which its response transfers.
 
 CLOSE
 ~~~~~
@@ -286,8 +288,7 @@ full BEGIN rate an ID passes through at most one life in 12 cycles, so its
 8-bit generation cannot come round again within that time.
 
 The block cannot resolve a cycle of dependencies. Such IDs stay in CLOSING,
-and each is reported by a TIMEOUT notice once it has been in CLOSING for
-CLOSE_TIMEOUT cycles.
+and each is reported by a TIMEOUT notice within those bounds.
 
 Commit
 ~~~~~~
@@ -311,10 +312,14 @@ Any other n_cdone is dropped with error CDONE_UNEXPECTED. X becomes FREE,
 with its generation advanced, once its data count is zero and its COMMITTED
 notice has been taken.
 
-A TIMEOUT notice is sent for an ID that has stayed in CLOSING for
-CLOSE_TIMEOUT cycles, at most once in each life, and no later than
-2 x CLOSE_TIMEOUT + 16 cycles after its CLOSE. The ID stays in CLOSING and
-may still commit. Error CLOSE_TIMEOUT counts these notices. CLOSE_TIMEOUT of
+A TIMEOUT notice may be sent once an ID has been in CLOSING for
+CLOSE_TIMEOUT cycles, and is sent for an ID still in CLOSING
+2 x CLOSE_TIMEOUT + 16 cycles after its CLOSE, at most once in each life.
+Sent means presented on n_note; cycles in which n_note holds another notice
+or n_note_ready is low are added. When CLOSE_TIMEOUT changes while an ID is
+in CLOSING, these bounds hold with the smallest and the largest value in
+effect since its CLOSE, and no notice is owed if it was 0 meanwhile. The ID
+stays in CLOSING and may still commit. Error CLOSE_TIMEOUT counts these notices. CLOSE_TIMEOUT of
 zero sends none.
 
 Notices of different IDs may come in any order. At most one notice is sent in
@@ -340,6 +345,9 @@ AXI access during core reset                         answered normally; reads of
                                                      writes to the limits take effect
 AXI write and read of one register at the same edge  the read returns the old or the new value (order free)
 MBIST start while BIST runs                          ignored
+issue for a FREE ID and a BEGIN that allocates that  order free: the issue first (ISSUE_FREE, and the ID is not
+ID                                                   allocated until its count is zero) or the BEGIN first (the
+                                                     issue counts for the new life, no error)
 ==================================================== ===================================================================
 
 Registers
@@ -356,7 +364,8 @@ address  name           type reset             fields
 ======== ============== ==== ================= ==============================================================
 0x000    BLOCK_ID       RO   0x54435401        block identifier
 0x004    PARAMS         RO   see fields        [7:0] IDS, [15:8] lane depth (8), [23:16] generation bits (8)
-0x010    MAX_OPEN       RW   IDS               [7:0] most IDs outside FREE; values above IDS act as IDS
+0x010    MAX_OPEN       RW   IDS               [7:0] most IDs outside FREE; values above IDS act as IDS;
+                                               reads back as written
 0x014    CLOSE_TIMEOUT  RW   0xFFFF            [15:0] cycles in CLOSING before a TIMEOUT notice; 0 disables
 0x018    LANE_CREDITS   RW   8                 [3:0] credits each lane returns after core reset; 0 acts as 1,
                                                above 8 as 8; taken when core reset ends; reads back as
@@ -367,12 +376,16 @@ address  name           type reset             fields
 0x028    TIMEOUT_ID     RO   0                 [6:0] lowest timed-out ID still in CLOSING, [31] valid
 0x030    COMMITS        RO   0                 [31:0] commit records sent, modulo 2^32
 0x034    BEGIN_FULL     RO   0                 [15:0] BEGINs answered full, saturating
-0x040+4k ERROR_COUNT_k  RW   0                 [15:0] errors of kind k, saturating; any write clears it
-0x080    INSPECT_ID     RW   0                 [6:0] ID shown by INSPECT_STATE and INSPECT_COUNTS
+0x040+4k ERROR_COUNT_k  RW   0                 [15:0] errors of kind k, saturating; any write clears it,
+                                               whatever its data and strobes
+0x080    INSPECT_ID     RW   0                 [6:0] ID shown by INSPECT_STATE and INSPECT_COUNTS; an ID
+                                               at or above IDS reads 0 in INSPECT_STATE and INSPECT_COUNTS
 0x084    INSPECT_STATE  RO   0                 [2:0] state (0 FREE, 1 OPEN, 2 CLOSING, 3 COMMIT_SENT,
                                                4 DRAINING), [3] close counted, [4] COMMITTED notice pending,
                                                [5] timed out, [15:8] generation, [21:16] requester,
-                                               [30:24] number of IDs it waits for
+                                               [30:24] number of IDs it waits for; for a FREE ID only the
+                                               state and the generation are defined, and [3] and [5] only
+                                               in CLOSING
 0x088    INSPECT_COUNTS RO   0                 [9:0] log count, [25:16] data count
 0x0C0    MBIST_STATUS   RO   0                 [0] running, [1] done, [2] any macro failed, [27:16] failed
                                                macro k at bit 16+k
@@ -380,6 +393,7 @@ address  name           type reset             fields
 
 An error in the same cycle as a W1C write of its flag leaves the flag set.
 The fail bits of MBIST_STATUS are valid while its done bit is 1.
+Bits outside the fields read as 0, and writes to them are ignored.
 INSPECT_STATE and INSPECT_COUNTS follow INSPECT_ID within four clk_core
 cycles. INSPECT_STATE shares a lookup with CLOSE and DEPEND, so it is exact
 once no such request has been presented for eight cycles; under request
@@ -387,8 +401,8 @@ traffic it may show an older word of the same ID. The registers marked RW and BL
 others show core state, so they read as their reset values during and after a
 core reset; ERROR_FLAGS, TIMEOUT_ID, COMMITS, BEGIN_FULL and the ERROR_COUNT
 values are cleared by core reset (an ERROR_COUNT write clears the count and
-is not kept). A limit written through AXI reaches the core logic within four
-clk_core cycles.
+is not kept). A write acts once, within four clk_core cycles after its
+BVALID rises; this holds for the limits, ERROR_FLAGS and ERROR_COUNT_k.
 
 ======= ================= ==================================================
 kind k  name              event
@@ -419,7 +433,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 instruction code   data length data register
 =========== ====== =========== =====================================================================
 IDCODE      0x1    32          0x10000001 (version 1; part and manufacturer fields are zero)
-MBIST_START 0x8    1           Update-DR with 1 starts a BIST run
+MBIST_START 0x8    1           Update-DR with 1 starts a BIST run; captures 0
 MBIST_STAT  0x9    14          captured at Capture-DR: [0] done, [1] any failed, [13:2] failed macro
 BYPASS      0xF    1           bypass; every other code also selects it
 =========== ====== =========== =====================================================================

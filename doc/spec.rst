@@ -617,7 +617,7 @@ gates, and the configuration clocks above.
      - all four
      - 1 setup, 1 hold
      - the first stage of the start synchronizer in the BIST engine
-     - the start request is a level held until done
+     - the start request is a level that rises on the falling TCK edge in Update-DR and falls in the next Capture-DR, so each level lasts at least two TCK periods (40 core cycles), and the engine starts only on its synchronized rising edge
    * - max delay 1 ns and no hold to the BIST done synchronizer (``tct_tap.tcl``)
      - all four
      - 1 setup, 1 hold

@@ -194,6 +194,27 @@ module tct_commit_path
     .commit_pulse     (commit_pulse)
   );
 
+  // Inspection
+  // The A lookup reads the inspected ID in cycles without a request. After
+  // INSPECT_ID changes it takes the lookup from the request head for one
+  // cycle, so that the word shown under steady requests is of the new ID.
+  logic [ID_W-1:0] inspect_id_shown;
+  logic inspect_due;
+  logic inspect_load;
+  logic head_valid;
+  logic [ID_W-1:0] look_a_id;
+
+  assign inspect_due = inspect_id != inspect_id_shown;
+  assign head_valid = req_valid && !inspect_due;
+  assign inspect_load = !head_valid;
+  assign look_a_id = head_valid ? req_id : inspect_id;
+
+  always_ff @(posedge clk) begin
+    if (inspect_load) begin
+      inspect_id_shown <= inspect_id;
+    end
+  end
+
   // State check and dependents rows
   logic [BANKS-1:0] look_a_open;
   logic [BANKS-1:0] look_b_live;
@@ -214,7 +235,7 @@ module tct_commit_path
   tct_row_pipe u_row_pipe (
     .clk          (clk),
     .rst          (rst),
-    .req_valid    (req_valid),
+    .req_valid    (head_valid),
     .req_op       (req_op),
     .req_id       (req_id),
     .req_dep_id   (req_dep_id),
@@ -272,12 +293,6 @@ module tct_commit_path
   logic [BANKS-1:0] slice_timeout_valid;
   logic [BANKS-1:0][BANK_IDX_W-1:0] slice_timeout_index;
   logic [BANKS-1:0][31:0] slice_inspect;
-  logic inspect_load;
-  logic [ID_W-1:0] look_a_id;
-
-  // The A lookup reads the inspected ID while no request is at the head
-  assign inspect_load = !req_valid;
-  assign look_a_id = req_valid ? req_id : inspect_id;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_slice
     logic [BANK_IDS-1:0] bank_log_zero;

@@ -33,6 +33,7 @@ module tct_counter_bank
   logic [BANK_KEYS-1:0] key_class;
   logic [DELTA_W-1:0] key_delta [BANK_KEYS];
   logic [ISSUE_W-1:0] key_issues [BANK_KEYS];
+  logic [BANK_IDX_W-1:0] key_index [BANK_KEYS];
 
   for (genvar slot = 0; slot < BANK_KEYS; slot++) begin : g_slot
     always_ff @(posedge clk) begin
@@ -49,6 +50,7 @@ module tct_counter_bank
       key_class[slot] <= update_class[slot];
       key_delta[slot] <= update_delta[slot];
       key_issues[slot] <= update_issues[slot];
+      key_index[slot] <= update_index[slot];
     end
   end
 
@@ -120,13 +122,54 @@ module tct_counter_bank
   end
 
   // Issues counted for FREE IDs
+  // A BEGIN can still take an ID for two cycles after its count leaves
+  // zero, because the zero flags and the allocation candidate are
+  // registered. An issue is flagged only if its ID is FREE at the count and
+  // still FREE after those two cycles, and otherwise it counts for the new
+  // life.
+  localparam int FREE_DELAY = 3;
+
+  logic [BANK_KEYS-1:0] free_held [FREE_DELAY];
+  logic [BANK_IDX_W-1:0] free_index [FREE_DELAY][BANK_KEYS];
+  logic [ISSUE_W-1:0] free_count [FREE_DELAY][BANK_KEYS];
   logic [ISSUE_W-1:0] next_free_issues;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      for (int stage = 0; stage < FREE_DELAY; stage++) begin
+        free_held[stage] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < BANK_KEYS; s++) begin
+        free_held[0][s] <= |(select[s] & id_free);
+      end
+      for (int stage = 1; stage < FREE_DELAY; stage++) begin
+        free_held[stage] <= free_held[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < BANK_KEYS; s++) begin
+      free_index[0][s] <= key_index[s];
+      free_count[0][s] <= key_issues[s];
+      for (int stage = 1; stage < FREE_DELAY; stage++) begin
+        free_index[stage][s] <= free_index[stage-1][s];
+        free_count[stage][s] <= free_count[stage-1][s];
+      end
+    end
+  end
 
   always_comb begin
     next_free_issues = '0;
     for (int s = 0; s < BANK_KEYS; s++) begin
-      if (|(select[s] & id_free)) begin
-        next_free_issues = next_free_issues + key_issues[s];
+      logic still_free;
+      still_free = 1'b0;
+      for (int i = 0; i < BANK_IDS; i++) begin
+        still_free |= free_index[FREE_DELAY-1][s] == BANK_IDX_W'(i) && id_free[i];
+      end
+      if (free_held[FREE_DELAY-1][s] && still_free) begin
+        next_free_issues = next_free_issues + free_count[FREE_DELAY-1][s];
       end
     end
   end

@@ -1,5 +1,5 @@
-// March C- engine for all twelve macros at once. A toggle of start_req from
-// the TAP starts a run, which clears the wrappers' fail flags and then steps
+// March C- engine for all twelve macros at once. A rising edge of start_req
+// from the TAP starts a run, which clears the wrappers' fail flags and then steps
 // through the six march elements over addresses 0 to 127, one read or write
 // per cycle. After the last read the engine waits for the wrappers' compares
 // and then raises done, which stays until the next start or reset.
@@ -41,7 +41,7 @@ module tct_mbist
     start_last <= start_sync;
   end
 
-  assign start = start_sync ^ start_last;
+  assign start = start_sync & ~start_last;
 
   // March position
   // Elements 0 to 5 are {w0} up{r0,w1} up{r1,w0} down{r0,w1} down{r1,w0}

@@ -88,16 +88,25 @@ module tct_status
 
   // Error flags and counts
   // A clear and new events in one cycle leave the new events counted and
-  // the flag set. The clk_cfg write pulse is seen in two core cycles, which
-  // acts as one clear in the second, so it needs no edge detect.
+  // the flag set. The clk_cfg write pulse lasts until the next clk_cfg edge,
+  // which may be long after while cfg_clk_en is low, so only its first core
+  // cycle clears.
+  logic status_write_seen;
+  logic status_clear;
   logic [ERRS-1:0] flags_next;
   logic [ERRS-1:0][15:0] count_next;
+
+  always_ff @(posedge clk) begin
+    status_write_seen <= status_write;
+  end
+
+  assign status_clear = status_write & ~status_write_seen;
 
   always_comb begin
     for (int k = 0; k < ERRS; k++) begin
       logic [16:0] sum;
 
-      if (status_write && count_clear[k]) begin
+      if (status_clear && count_clear[k]) begin
         sum = 17'(error_increment[k]);
       end else begin
         sum = 17'(error_count[k]) + 17'(error_increment[k]);
@@ -106,7 +115,7 @@ module tct_status
 
       if (error_increment[k] != 5'd0) begin
         flags_next[k] = 1'b1;
-      end else if (status_write && flag_clear[k]) begin
+      end else if (status_clear && flag_clear[k]) begin
         flags_next[k] = 1'b0;
       end else begin
         flags_next[k] = error_flags[k];

@@ -1,6 +1,7 @@
 // IEEE 1149.1 TAP controller with IDCODE, BYPASS and the two memory BIST
-// instructions. MBIST_START toggles bist_start_req at Update-DR, which the
-// BIST engine synchronizes and edge-detects. MBIST_STAT captures the
+// instructions. MBIST_START raises bist_start_req on the falling TCK edge in
+// Update-DR and the next Capture-DR lowers it again, and the BIST engine
+// starts on its synchronized rising edge. MBIST_STAT captures the
 // synchronized done flag and, only while it is set, the failure bits, which
 // are stable from before done rises until the next start.
 module tct_tap
@@ -87,7 +88,8 @@ module tct_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The parallel output is updated on the falling edge, as the standard asks
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -143,12 +145,17 @@ module tct_tap
     end
   end
 
-  // BIST start toggle
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST start request
+  // Only a rising edge starts a run, so the fall at tap_trst_n never does.
+  // Each level lasts at least two TCK periods, because a Capture-DR lies
+  // between two Update-DR states.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_req <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_START && dr_shift[0]) begin
-      bist_start_req <= ~bist_start_req;
+      bist_start_req <= 1'b1;
+    end else if (state == CAPTURE_DR) begin
+      bist_start_req <= 1'b0;
     end
   end
 

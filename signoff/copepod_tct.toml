@@ -77,7 +77,7 @@ reason = "no writable register field lies above bit 15, so the upper half of the
 scheme = "synchroniser"
 from = ["bist_start_req"]
 to = ["u_mbist.u_start_sync.stage"]
-reason = "the TAP's BIST start request, a level held until the engine reports done, into clk_core"
+reason = "the TAP's BIST start request, a level that rises in Update-DR and falls in the next Capture-DR, so each level lasts at least two TCK periods, into clk_core; the engine starts only on its synchronized rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
