@@ -17,15 +17,11 @@ proc sync_inputs {instance} {
   return [get_pins "$instance.stage*/D"]
 }
 
-# Data pins of the phase counter and the scan enable registers, the clock and reset
-# unit's flops outside its synchronizers
+# Data pins of the phase counter and the two scan enable registers. Synthesis names the
+# first scan enable register after test_en, the net it drives.
 proc phase_inputs {} {
-  set pins {}
-  foreach cell [get_cells -filter "ref_name =~ DFF*" u_clock_reset.*] {
-    if {![string match *_sync.* [get_full_name $cell]]} {
-      lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-    }
-  }
+  set cells [get_cells -filter "ref_name =~ DFF*" {u_clock_reset.phase* u_clock_reset.scan_enable_* test_en*}]
+  set pins [get_pins -of_objects $cells -filter "lib_pin_name == D"]
   if {[llength $pins] != 5} {
     error "phase_inputs: found [llength $pins] of the 5 registers"
   }

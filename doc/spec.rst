@@ -553,7 +553,10 @@ Exceptions
 
 Each exception, the endpoints it covers in each mode, and why the set is the
 intended one. The counts come from ``scripts/exception_endpoints.tcl`` on the
-global-routed database of run r10b and are the same on its placed database::
+global-routed database of run r10b and are the same on its placed database.
+The rows of the reset pins in shift and capture come from the scan database
+of run r23, whose constraints give core_rst_n a single-cycle path into the
+phase counter::
 
     EXCEPTIONS_DB=build/flow/grt.odb EXCEPTIONS_SDC=constraints/shift.sdc \
       FLOW_OUT=build/flow FLOW_THREADS=2 openroad -no_init -exit scripts/exception_endpoints.tcl
@@ -578,11 +581,16 @@ gates, and the configuration clocks above.
      - 33
      - the enables of the 32 slice gates (held open) and the D pin of the scan enable register
      - the chip holds scan_mode low outside test
-   * - ``scan_mode``, ``scan_en``, ``core_rst_n`` and ``cfg_rst_n`` at 1 (``shift.sdc``)
+   * - ``scan_mode``, ``scan_en`` and ``cfg_rst_n`` at 1 (``shift.sdc``)
      - shift
-     - 26
-     - the D pins of the 24 unit reset registers and of the two reset synchronizers' first stages
-     - the tester shifts with both resets released and scan_en high
+     - 1
+     - the D pin of the configuration reset synchronizer's first stage
+     - the tester shifts with cfg_rst_n released and scan_en high
+   * - max delay 4 ns and no hold from ``core_rst_n`` to the group clocks (``shift.sdc``)
+     - shift
+     - 24 setup, 24 hold
+     - the D pins of the 24 unit reset registers
+     - with scan_en at 1 the scan flops take their scan inputs, so these D pins matter only in capture, which has the same bound
    * - ``scan_mode`` at 1 (``capture.sdc``)
      - capture
      - 0
@@ -603,11 +611,11 @@ gates, and the configuration clocks above.
      - 1, both checks
      - the D pin of the scan enable register
      - it loads scan_en only at the edge that ends phase 7, seven cycles after the capture edge; ``tap`` run as above
-   * - max delay 4 ns and no hold from ``core_rst_n`` and ``cfg_rst_n`` (``capture.sdc``)
+   * - max delay 4 ns and no hold from ``core_rst_n`` and ``cfg_rst_n`` to the group clocks (``capture.sdc``)
      - capture
-     - 75 setup, 75 hold
-     - 30 D pins behind core_rst_n (24 unit reset registers, the three phase counter bits, the two scan enable registers, the synchronizer's first stage) and 45 behind cfg_rst_n (39 configuration registers, 5 AXI4-Lite handshake flops, the synchronizer's first stage)
-     - the resets bypass their synchronizers in scan mode, and the tester changes them only between capture pulses, 8 ns apart
+     - 69 setup, 69 hold
+     - 24 D pins behind core_rst_n (the unit reset registers) and 45 behind cfg_rst_n (39 configuration registers, 5 AXI4-Lite handshake flops, the synchronizer's first stage)
+     - the resets bypass their synchronizers in scan mode, the registers on the group clocks sample only at capture pulses, 8 ns apart, and the tester changes the resets only between them. The three phase counter bits, the two scan enable registers and the core reset synchronizer's first stage, on the ungated clk_core, keep single-cycle setup and hold from core_rst_n in both scan modes, with the tester's 450 ps input delay (``tct_scan.tcl``), because their edge places phase 0
    * - max delay 1 ns and no hold from the resets to their synchronizers (``tct_functional.tcl``)
      - func, mbist
      - 2 setup, 2 hold

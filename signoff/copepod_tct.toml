@@ -108,5 +108,5 @@ reason = "the configuration reset pin, asserted and released through its own two
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
-modes = ["capture"]
-reason = "in scan mode both resets bypass their synchronizers, so the tester drives them as data; it changes them only between capture pulses, and the capture constraints bound the paths to half of the 8 ns pulse period. In shift both are held high"
+modes = ["shift", "capture"]
+reason = "in scan mode both resets bypass their synchronizers, so the tester drives them as data. It changes core_rst_n within 450 ps of a clk_core edge, and the phase counter and scan enable registers on clk_core take it with single-cycle setup and hold; it changes either reset only between capture pulses, and the capture constraints bound the paths to the group-clock registers to half of the 8 ns pulse period. In shift cfg_rst_n is held high, and core_rst_n rises once before shifting, with scan_en at 1"

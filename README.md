@@ -154,18 +154,19 @@ copy is what shows the gain.
 
 ## RTL freeze
 
-The RTL is frozen at commit 88986df, the last commit that changed `rtl/`.
+The RTL was frozen at commit 88986df. The freeze was lifted once, for the
+repairs of commit 5d7aba4 and for nothing else, each with a test in the
+bench that fails on the RTL before it:
+
+| repair | reason | test |
+|---|---|---|
+| the TAP's BIST start request rises on the falling TCK edge in Update-DR, falls in the next Capture-DR, and the engine starts on its rising edge only; the instruction register is updated on the falling edge too | a TAP reset after an odd number of BIST runs started a run under traffic, and a start with TCK stopped after Update-DR waited for the next TCK edge | `tap_reset`, `tap_update` |
+| an ERROR_FLAGS or ERROR_COUNT write clears in one core cycle | with clk_cfg stopped after the write, the clear repeated in every core cycle and errors were lost | `cfg_stop_clear` |
+| after INSPECT_ID changes, the inspected ID takes the state lookup from the request head for one cycle | under back-to-back CLOSE or DEPEND requests INSPECT_STATE kept the previous ID's word | `inspect_busy` |
+| an issue is flagged ISSUE_FREE only if its ID is still FREE two cycles after the count | a BEGIN in that window got the ID and the issue was flagged as well | `issue_begin` |
+| core_rst_n keeps single-cycle setup and hold into the phase counter and scan enable registers in shift and capture | the 4 ns bound without hold, and the case analysis in shift, left the documented shift alignment unconstrained | constraints only |
+
 Later RTL changes need a reason from a report, a review or a failing test.
-Two paths are expected to ask for one: clock-gate enables, whose gate sees its
-clock ahead of the launching flip-flop, and the merge network's oldest-stamp
-selection into `merge_oldest`. After the tree and setup repair of r07 they
-are still the worst endpoints, at -38.7 and -35.4 ps on placement parasitics. On the
-global routes of r10 the clock-gate enables lose about 200 ps to the gates'
-early clock, which is a matter of the clock structure below the gates rather
-than of the RTL (`runs/r10_repair_on_global_routes.rst`). With the gate
-copies at the leaves (r13), the worst path after the tree is the merge
-network's oldest-stamp selection, at -23.7 ps on placement parasitics, and
-no RTL change has been made.
 
 ## Documents
 
