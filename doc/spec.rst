@@ -159,14 +159,17 @@ Planned size
 
 The block tracks 96 IDs (``IDS`` in ``rtl/tct_pkg.sv``), the smallest count
 that the architecture accepts, and is planned at about 75,000 synthesized
-cells besides the twelve macros, 11,837 of them flip-flops. The requirements
+cells besides the twelve macros, 12,125 of them flip-flops. The requirements
 estimated about 50,000 cells at up to 128 IDs. That estimate cannot be met
 with the widths and depths derived above, because the per-ID state and the
 lane FIFOs alone take more cells than it allowed, as the table below shows.
 
 The flow's synthesis (``make synth``) maps the block flat at the SS corner.
-On the frozen RTL, with the synthesis script of commit e9ad5ef, it gives
-74,665 cells and 12,972 um2 with the macros. Without its 7,348 buffers, two
+On the frozen RTL, with the synthesis script of commit e9ad5ef, it gave
+74,665 cells and 12,972 um2 with the macros, and on the repaired RTL of
+commit 5d7aba4 (run r23) 75,834 cells, 12,125 flip-flops and 579 clock gates.
+The cells per unit in the table below are those of the frozen RTL, and the
+flip-flops and state bits those of the repaired RTL. Without its 7,348 buffers, two
 tie cells and the macros, 67,303 logic cells remain. Runs r03 and r04 read
 74,544 cells on the same RTL, before synthesis kept the top's bus ports whole.
 
@@ -174,8 +177,8 @@ A flat netlist has no unit boundaries, so the figures per unit come from a
 second synthesis of the same RTL. It runs ``flow/synth.tcl`` up to and
 including the flatten step, puts every cell back into one module per unit by
 its flattened instance path (Yosys ``submod``), and maps each module with the
-same libraries and ABC script. It has the same 11,837 flip-flops and 578
-clock gates, and 77,694 cells in all. The 3,029 cells more than the flat
+same libraries and ABC script. On the frozen RTL it had the same 11,837
+flip-flops and 578 clock gates as the flat netlist, and 77,694 cells in all. The 3,029 cells more than the flat
 netlist are the cost of mapping the units apart, mostly inverters (1,584
 more) and logic gates (1,507 more), because each unit is optimized without
 its neighbours. The state of each unit below is counted from the RTL and agrees
@@ -197,32 +200,33 @@ merge network               1     1,041      9,950   head buffers of 8 x 3 x 26 
                                                      lane priority, freed entries and reset copy (17),
                                                      and the event path's arrival stamp, watermark,
                                                      count read-out and error sums (60): 1,041
-counter bank                4     2,484      14,368  24 IDs x 24 (log and data counters 2 x 10, zero
-                                                     flags 2, slot selects 2) = 576, update keys (20),
-                                                     count read-out (20), issues for free IDs and
-                                                     reset copy (5): 621
+counter bank                4     2,764      14,368  24 IDs x 24 (log and data counters 2 x 10, zero
+                                                     flags 2, slot selects 2) = 576, update keys and
+                                                     indexes (30), count read-out (20), issues for
+                                                     free IDs held three cycles (60), their sum and
+                                                     reset copy (5): 691
 sequencer slice             4     3,812      29,883  24 IDs x 37 (phase 3, generation 8, requester 6,
                                                      state-macro bit 1, close stamp 8, dependency
                                                      count 7, age 2, timeout notice 1, eligibility 1)
                                                      = 888, three candidates (18), inspection word
                                                      (27), free and timeout counts (16), lookups and
                                                      reset copy (4): 953
-core and row pipeline       1     446        4,710   row pipeline: a row-valid and a release bit per
+core and row pipeline       1     453        4,710   row pipeline: a row-valid and a release bit per
                                                      ID (192), lookup, check and command registers
                                                      (77). Core: epoch timer, open limit and count,
                                                      pointers, inspection, timeout report and
-                                                     commit-record request (117). State and
-                                                     dependents-macro wrappers (4 x 15). In all 446
+                                                     commit-record request (124). State and
+                                                     dependents-macro wrappers (4 x 15). In all 453
 north interface             1     577        1,673   commit-record output register and queue of
                                                      3 x 79 bits (237), notice and BEGIN-response
                                                      registers and queues (88), input buffers of the
                                                      BEGIN and request channels, the completion
                                                      register and the link state (252): 577
-AXI registers               1     507        2,663   nine 16-bit error counters with their increments
+AXI registers               1     508        2,663   nine 16-bit error counters with their increments
                                                      (189), commit and BEGIN-full counters (48),
                                                      limits as written and as used (70), read-out
                                                      words and read data (109), AXI handshake, write
-                                                     buffer, flags and BIST fail bits (91): 507
+                                                     buffer, flags and BIST fail bits (92): 508
 TAP                         1     60         272     controller state (16), instruction and its shift
                                                      register (8), data register (32), TDO and BIST
                                                      start and done (4): 60
@@ -234,13 +238,13 @@ clock and reset control     1     9          58      reset synchronizers (4), sc
 top-level connections       .     .          38      buffers and inverters on nets that only pass
                                                      through the top (36), two tie cells
 SRAM macros                 12    .          12
-units mapped apart                11,837     77,694
-mapped flat by make synth         11,837     74,665
+units mapped apart                12,125     77,694
+mapped flat by make synth         12,125     75,834
 =========================== ===== ========== ======= ================================================
 
 The per-ID state is the largest share. Each ID holds 37 bits in its slice, 24
 in its bank and two in the row pipeline, 63 in all, which at 96 IDs is 6,048
-of the 11,837 flip-flops. The slices and banks take 44,251 cells, about 460 an
+of the 12,125 flip-flops. The slices and banks take 44,251 cells, about 460 an
 ID, because around its flip-flops each ID has its phase machine, the up and
 down dependency count, the generation increment, the comparison of its close
 stamp with the watermark, the read-modify-write of its two counters and its
@@ -334,7 +338,10 @@ allocatable again about three cycles after its COMMITTED notice is taken.
 
 Issues for free IDs. An issue for an ID that is FREE is counted all the same
 and flagged, so that its acknowledgment balances it, and a BEGIN allocates
-only an ID whose two counts are zero. Dropping such an issue would leave its
+only an ID whose two counts are zero. The zero flags and the allocation
+candidate follow a count two cycles late, so a BEGIN can still take the ID
+in that time. The flag is therefore raised only if the ID is still FREE two
+cycles after the count, and otherwise the issue counts for the new life. Dropping such an issue would leave its
 tag valid, and its later acknowledgment would lower the count of the ID's next
 transaction.
 
