@@ -41,6 +41,13 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# In the scan modes core_rst_n bypasses its synchronizer and places phase 0, so the tester
+# drives it against clk_core like a data pin (integration notes, Scan).
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.45]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
