@@ -85,7 +85,12 @@
    "+test=tap +memory_defect=g_tagmap0:0:60:1:400,g_tagmap7:40:20:1:0,g_row0:120:33:0:0,g_state1:100:5:1:1500",
    "+test=contention",
    "+test=lives",
-   "+test=every_id"
+   "+test=every_id",
+   "+test=tap_reset",
+   "+test=tap_update",
+   "+test=cfg_stop_clear",
+   "+test=inspect_busy",
+   "+test=issue_begin"
   ]
  },
  "spec": "doc/spec.rst",

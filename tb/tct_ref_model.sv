@@ -146,6 +146,9 @@ module tct_ref_model
   int note_total [IDS];
   bit live_reported [IDS];
   int latency [IDS];
+  longint free_issue_edge [IDS];
+  bit free_issue_flag [IDS];
+  int free_issue_last = -1;
 
   // Per lane and tag
   bit tag_valid [LANES][TAGS];
@@ -298,10 +301,12 @@ module tct_ref_model
       note_total[i] = 0;
       live_reported[i] = 0;
       latency[i] = -1;
+      free_issue_edge[i] = -100;
       for (int j = 0; j < IDS; j++) begin
         waits_for[i][j] = 0;
       end
     end
+    free_issue_last = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       credit_count[lane] = 0;
       for (int tag = 0; tag < TAGS; tag++) begin
@@ -372,6 +377,19 @@ module tct_ref_model
       if (nonfree_count() >= max_open_high()) begin
         fail($sformatf("BEGIN allocated ID %0d with %0d IDs outside FREE, MAX_OPEN %0d", id, nonfree_count(), max_open_reg));
       end
+
+      // An issue for a FREE ID that meets this BEGIN may be counted before
+      // or after it. The allocation shows that the BEGIN came first, so the
+      // ISSUE_FREE error counted at the issue is taken back.
+      if (free_issue_edge[id] > request.accepted - RESPONSE_SLACK && (log_count[id] != 0 || data_count[id] != 0)) begin
+        if (err_count[ERR_ISSUE_FREE] > 0 && err_count[ERR_ISSUE_FREE] < 16'hFFFF) begin
+          err_count[ERR_ISSUE_FREE]--;
+        end
+        if (free_issue_last == id && !free_issue_flag[id]) begin
+          err_flag[ERR_ISSUE_FREE] = 0;
+        end
+      end
+      free_issue_edge[id] = -100;
       state[id] = ST_OPEN;
       src[id] = request.src;
       addr[id] = request.addr;
@@ -530,6 +548,9 @@ module tct_ref_model
           data_count[id]++;
         end
         if (state[id] == ST_FREE) begin
+          free_issue_edge[id] = edge_index;
+          free_issue_flag[id] = err_flag[ERR_ISSUE_FREE];
+          free_issue_last = id;
           count_error(ERR_ISSUE_FREE);
         end
       end

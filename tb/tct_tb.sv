@@ -381,6 +381,7 @@ module tct_tb;
   int begins_accepted = 0;
   int responses_taken = 0;
   response_t responses [int];
+  longint begin_edge [int];
   request_t request_queue [$];
   int requests_pushed = 0;
   longint request_edge [int];
@@ -488,10 +489,13 @@ module tct_tb;
     end
   end
 
-  // clk_cfg takes every second edge of clk_core
+  // clk_cfg takes every second edge of clk_core, unless the clock controller
+  // holds it stopped
+  bit cfg_stopped = 0;
+
   always @(posedge clk_core) begin
     #(period_ns * 0.02);
-    cfg_clk_en = !cfg_clk_en;
+    cfg_clk_en = !cfg_clk_en && !cfg_stopped;
   end
 
   // TCK stops only in its low phase
@@ -818,6 +822,7 @@ module tct_tb;
       n_open_utag = begin_queue[0].utag;
       if (n_open_ready === 1'b1) begin
         void'(begin_queue.pop_front());
+        begin_edge[begins_accepted] = edge_next;
         begins_accepted++;
       end
     end
@@ -3449,6 +3454,496 @@ module tct_tb;
     checked("C5", failures_start);
   endtask
 
+  // A TAP reset alone after one BIST run, in mid-traffic, first with TCK
+  // stopped and then with TCK running and TMS and TDI random. No run may
+  // start, so the traffic goes on unaffected.
+  task automatic test_tap_reset();
+    logic [31:0] data;
+    longint release_edge;
+    int low_cycles;
+    bit started;
+    bit tdo;
+    int failures_start = failures_now();
+
+    tap_start();
+    tap_reset_by_tms();
+    for (int variant = 0; variant < 2; variant++) begin
+      string where = "TAP reset with TCK stopped";
+      if (variant == 1) begin
+        where = "TAP reset with TCK running";
+      end
+
+      // One run on the idle block, then the core reset that follows it
+      run_bist($sformatf("BIST before the %s", where));
+      core_reset(4);
+      wait_link_up();
+
+      // Traffic, with the TAP reset in the middle of it
+      auto_begin = 1;
+      auto_persist = 1;
+      target_open = 20;
+      step($urandom_range(500, 200));
+      low_cycles = $urandom_range(40, 5);
+      if (variant == 0) begin
+        tck_running = 0;
+        while (tap_tck !== 1'b0) begin
+          step();
+        end
+        tap_trst_n = 1'b0;
+        step(low_cycles);
+        tap_trst_n = 1'b1;
+      end else begin
+        tap_trst_n = 1'b0;
+        for (int cycle = 0; cycle < low_cycles; cycle++) begin
+          tap_tms = 1'($urandom);
+          tap_tdi = 1'($urandom);
+          step();
+        end
+        tap_tms = 1'b1;
+        tap_tdi = 1'b0;
+        tap_trst_n = 1'b1;
+        repeat (5) begin
+          tap_cycle(1, 0, tdo);
+        end
+        tck_running = 0;
+      end
+      release_edge = rising_edges;
+      note($sformatf("%s: tap_trst_n low for %0d cycles", where, low_cycles));
+
+      // MBIST_STATUS stays at its reset value while the traffic goes on
+      started = 0;
+      while (rising_edges - release_edge < 300 && !started) begin
+        read_reg(A_MBIST_STATUS, data);
+        if (data[1:0] !== 2'b00) begin
+          fail($sformatf("%s: MBIST_STATUS reads %h %0d cycles after tap_trst_n rose, a BIST run has started", where, data, rising_edges - release_edge));
+          started = 1;
+        end
+      end
+      step(200);
+      auto_begin = 0;
+      wait_idle();
+      check_registers($sformatf("after the %s", where));
+
+      // The TAP works again from Test-Logic-Reset
+      tap_start();
+      tap_idle();
+      tap_check_idcode($sformatf("after the %s", where));
+    end
+    checked("TAP reset alone", failures_start);
+  endtask
+
+  // MBIST_START with TCK held low from the falling edge in Update-DR
+  task automatic test_tap_update();
+    localparam int HOLD_CYCLES = 8000;
+    localparam int RUN_LIMIT = 4000;
+    logic [3:0] captured;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit tdo;
+    longint update_edge;
+    longint resume_edge;
+    longint done_edge = -1;
+    int runs = 0;
+    bit was_running = 0;
+    int failures_start = failures_now();
+
+    tap_start();
+    tap_reset_by_tms();
+    tap_scan_ir(IR_MBIST_START, captured);
+    model.mark_bist();
+
+    // Select-DR, Capture-DR, Shift-DR with TDI 1, Exit1-DR, Update-DR
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(1, 1, tdo);
+    tap_cycle(1, 0, tdo);
+
+    // tap_cycle has returned at the falling edge in Update-DR
+    tck_running = 0;
+    update_edge = rising_edges;
+    while (rising_edges - update_edge < HOLD_CYCLES) begin
+      read_reg(A_MBIST_STATUS, data);
+      if (data[0] === 1'b1 && !was_running) begin
+        runs++;
+      end
+      was_running = data[0] === 1'b1;
+      if (data[1] === 1'b1 && done_edge < 0) begin
+        done_edge = rising_edges;
+      end
+    end
+    note($sformatf("TCK held low in Update-DR: %0d runs seen, done %0d cycles after the falling edge", runs, (done_edge < 0) ? -1 : done_edge - update_edge));
+    if (tap_tck !== 1'b0) begin
+      fail("TCK not held low after Update-DR");
+    end
+    if (done_edge < 0 || done_edge - update_edge > RUN_LIMIT) begin
+      fail($sformatf("no BIST run done within %0d cycles of the falling TCK edge in Update-DR, MBIST_STATUS %h after %0d cycles with TCK held low", RUN_LIMIT, data, HOLD_CYCLES));
+    end
+    if (runs != 1) begin
+      fail($sformatf("%0d BIST runs seen with TCK held low after Update-DR, expected 1", runs));
+    end
+
+    // The rising edge that leaves Update-DR, for Run-Test/Idle, starts nothing more
+    tap_tms = 1'b0;
+    tap_start();
+    resume_edge = rising_edges;
+    while (rising_edges - resume_edge < 300) begin
+      read_reg(A_MBIST_STATUS, data);
+      if (data[1:0] !== 2'b10) begin
+        fail($sformatf("MBIST_STATUS reads %h after TCK left Update-DR, expected done alone", data));
+        break;
+      end
+    end
+    while (data[0] === 1'b1 && rising_edges - resume_edge < RUN_LIMIT) begin
+      read_reg(A_MBIST_STATUS, data);
+    end
+
+    // Instruction loads with the usual TCK pattern
+    tap_scan_ir(IR_MBIST_STAT, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("instruction register captured %b", captured));
+    end
+    tap_scan_dr(14, 32'h0, value);
+    if (value[13:0] !== 14'h0001) begin
+      fail($sformatf("MBIST_STAT reads %h after the run, expected done without failures", value[13:0]));
+    end
+    tap_scan_ir(IR_IDCODE, captured);
+    tap_scan_dr(32, 32'h0, value);
+    if (value !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE reads %h after an instruction scan", value));
+    end
+    tap_scan_ir(IR_BYPASS, captured);
+    tap_scan_dr(8, 32'h0000_00A5, value);
+    if (value[7:0] !== 8'h4A) begin
+      fail($sformatf("BYPASS shifted %h", value[7:0]));
+    end
+    tap_reset_by_tms();
+    tap_check_idcode("after the held Update-DR");
+    run_bist("BIST with the usual TCK pattern");
+    check_registers("after the held Update-DR");
+    checked("MBIST_START at Update-DR", failures_start);
+  endtask
+
+  // Clears of ERROR_FLAGS and ERROR_COUNT_0 whose write response waits while
+  // clk_cfg is stopped, with new errors meanwhile
+  task automatic test_cfg_stop_clear();
+    logic [31:0] flags;
+    logic [31:0] count;
+    int failures_start = failures_now();
+
+    for (int trial = 0; trial < 8; trial++) begin
+      bit count_write = trial[0];
+      int acks = trial + 1;
+      int expected_count = count_write ? acks : acks + 1;
+      logic [11:0] address = A_ERROR_FLAGS;
+      string where = $sformatf("ERROR_FLAGS write, clk_cfg stopped, %0d acknowledgments", acks);
+      int waited = 0;
+      if (count_write) begin
+        address = A_ERROR_COUNT;
+        where = $sformatf("ERROR_COUNT_0 write, clk_cfg stopped, %0d acknowledgments", acks);
+      end
+
+      // Flag 0 set and count 1 from one acknowledgment of a tag that is not valid
+      write_reg(A_ERROR_COUNT, 32'd0);
+      write_reg(A_ERROR_FLAGS, 32'h1);
+      raw_ack(0, 40);
+      step(12);
+      check_reg(A_ERROR_FLAGS, where);
+      check_reg(A_ERROR_COUNT, where);
+
+      // The write, with bready high, watched at every core edge
+      cfg_step();
+      axi_awaddr = address;
+      axi_wdata = 32'h1;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_bready = 1'b1;
+      while (axi_bvalid !== 1'b1 && waited < 200) begin
+        bit cfg_edge_next = cfg_clk_en === 1'b1;
+        bit address_taken = cfg_edge_next && axi_awvalid && axi_awready === 1'b1;
+        bit data_taken = cfg_edge_next && axi_wvalid && axi_wready === 1'b1;
+        step();
+        waited++;
+        if (address_taken) begin
+          axi_awvalid = 1'b0;
+        end
+        if (data_taken) begin
+          axi_wvalid = 1'b0;
+        end
+      end
+
+      // BVALID has just risen, and clk_cfg stops from this edge
+      cfg_stopped = 1;
+      if (axi_bvalid !== 1'b1 || cfg_clk_en !== 1'b0) begin
+        fail($sformatf("%s: no write response to hold (BVALID %b, cfg_clk_en %b)", where, axi_bvalid, cfg_clk_en));
+      end
+      step($urandom_range(40, 10) - 1);
+      for (int lane = 0; lane < acks; lane++) begin
+        raw_ack(lane, 40 + lane);
+      end
+      step($urandom_range(200, 30) + 1);
+      if (axi_bvalid !== 1'b1) begin
+        fail($sformatf("%s: BVALID fell with clk_cfg stopped", where));
+      end
+
+      // clk_cfg runs again and B transfers at its first edge
+      cfg_stopped = 0;
+      cfg_step();
+      step();
+      axi_bready = 1'b0;
+      if (axi_bvalid !== 1'b0) begin
+        fail($sformatf("%s: write response not taken at the first clk_cfg edge", where));
+      end
+      step(20);
+      read_reg(A_ERROR_FLAGS, flags);
+      read_reg(A_ERROR_COUNT, count);
+      if (flags[0] !== 1'b1) begin
+        fail($sformatf("%s: ERROR_FLAGS reads %h, bit 0 clear after the later errors", where, flags));
+      end
+      if (count[15:0] !== 16'(expected_count)) begin
+        fail($sformatf("%s: ERROR_COUNT_0 reads %0d, expected %0d", where, count[15:0], expected_count));
+      end
+      check_reg(A_ERROR_FLAGS, where);
+      check_reg(A_ERROR_COUNT, where);
+    end
+    check_registers("after the writes with clk_cfg stopped");
+    checked("clears with clk_cfg stopped", failures_start);
+  endtask
+
+  // Stale CLOSEs of one ID, every gap cycles while stale_stream_on is set
+  bit stale_stream_on = 0;
+
+  task automatic stale_stream(input int id, input logic [GEN_W-1:0] gen, input int gap);
+    while (stale_stream_on) begin
+      push_request(OP_CLOSE, id, gen, 0, '0);
+      step(gap);
+    end
+  endtask
+
+  // INSPECT_STATE follows a new INSPECT_ID while stale CLOSEs come every
+  // cycle or every second cycle. They name a FREE ID or an OPEN one with a
+  // wrong generation, whose word differs from both inspected words.
+  task automatic test_inspect_busy();
+    localparam logic [SRC_W-1:0] REQUESTER = 6'd45;
+    localparam logic [SRC_W-1:0] STALE_REQUESTER = 6'd12;
+    logic [31:0] data;
+    logic [31:0] old_word;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [GEN_W-1:0] gen;
+    bit ok;
+    int held;
+    int free_id;
+    int stale_id;
+    int stale_free_id;
+    int ticket;
+    longint written;
+    int stale_before;
+    int failures_start = failures_now();
+
+    // One ID OPEN with requester 45, another OPEN that the CLOSEs name with a
+    // wrong generation
+    ticket = begins_pushed;
+    begin_queue.push_back('{src: REQUESTER, addr: {$urandom, $urandom}, utag: UTAG_W'($urandom)});
+    begin_queue.push_back('{src: STALE_REQUESTER, addr: {$urandom, $urandom}, utag: UTAG_W'($urandom)});
+    begins_pushed += 2;
+    wait_response(ticket, held, gen, ok);
+    if (!ok) begin
+      fail("inspect_busy: first BEGIN answered full");
+    end
+    wait_response(ticket + 1, stale_id, gen, ok);
+    if (!ok) begin
+      fail("inspect_busy: second BEGIN answered full");
+    end
+    free_id = IDS - 1;
+    while (free_id == held || free_id == stale_id) begin
+      free_id--;
+    end
+    stale_free_id = IDS / 2;
+    while (stale_free_id == held || stale_free_id == stale_id) begin
+      stale_free_id++;
+    end
+
+    for (int variant = 0; variant < 8; variant++) begin
+      int gap = (variant < 4) ? 1 : 2;
+      int phase = variant / 6;
+      bit open_target = (variant / 2) % 2 == 1;
+      int target = open_target ? stale_id : stale_free_id;
+      logic [GEN_W-1:0] target_gen = open_target ? host[stale_id].gen + 8'd1 : 8'd0;
+      int old_id = (variant % 2 == 0) ? held : free_id;
+      int new_id = (variant % 2 == 0) ? free_id : held;
+      string where = $sformatf("INSPECT_ID %0d to %0d, CLOSE of ID %0d every %0d cycles", old_id, new_id, target, gap);
+
+      // Quiet read of the first ID
+      write_reg(A_INSPECT_ID, 32'(old_id));
+      step(12);
+      check_reg(A_INSPECT_STATE, $sformatf("%s, quiet read", where));
+      read_reg(A_INSPECT_STATE, old_word);
+
+      // The new ID selected under the stream, which starts at an even or odd edge
+      while ((rising_edges + phase) % 2 != 0) begin
+        step();
+      end
+      stale_stream_on = 1;
+      fork
+        stale_stream(target, target_gen, gap);
+      join_none
+      step(20);
+      stale_before = model.err_count[ERR_REQ_STALE];
+      write_reg(A_INSPECT_ID, 32'(new_id));
+      written = rising_edges;
+      step(8);
+      repeat (6) begin
+        read_reg(A_INSPECT_STATE, data);
+        expected = model.expect_reg(A_INSPECT_STATE, mask);
+        if (((data ^ expected) & mask) !== '0) begin
+          string seen = "";
+          if (data === old_word) begin
+            seen = ", the word of the ID selected before";
+          end
+          fail($sformatf("%s: INSPECT_STATE reads %h %0d cycles after the write, expected %h (mask %h)%s", where, data, rising_edges - written, expected, mask, seen));
+        end
+        step($urandom_range(6));
+      end
+      if (rising_edges - written > 130) begin
+        fail($sformatf("%s: reads took %0d cycles, more than 130", where, rising_edges - written));
+      end
+      if ((model.err_count[ERR_REQ_STALE] - stale_before) * gap < rising_edges - written - gap) begin
+        fail($sformatf("%s: %0d CLOSEs taken in %0d cycles", where, model.err_count[ERR_REQ_STALE] - stale_before, rising_edges - written));
+      end
+      stale_stream_on = 0;
+      while (request_queue.size() > 0) begin
+        step();
+      end
+      step(12);
+      check_reg(A_INSPECT_STATE, $sformatf("%s, quiet again", where));
+    end
+    close_tx(held);
+    close_tx(stale_id);
+    wait_idle();
+    check_registers("after INSPECT_STATE under requests");
+    checked("INSPECT_STATE under requests", failures_start);
+  endtask
+
+  // An issue for the only allocatable ID X against one BEGIN, from twelve
+  // cycles before to twelve after. Every other ID is held in DRAINING by an
+  // unacknowledged data persist.
+  task automatic test_issue_begin();
+    int ids [$];
+    int tags [IDS];
+    int x;
+    int id;
+    logic [GEN_W-1:0] gen;
+    bit ok;
+    logic [31:0] flags;
+    logic [31:0] count;
+    int failures_start = failures_now();
+
+    // Every ID open, all but X with a held data persist, then all closed
+    for (int k = 0; k < IDS; k++) begin
+      open_tx(id, gen, ok);
+      if (!ok) begin
+        break;
+      end
+      ids.push_back(id);
+    end
+    if (ids.size() != IDS) begin
+      fail($sformatf("issue_begin: %0d IDs allocated, expected %0d", ids.size(), IDS));
+      return;
+    end
+    x = ids[IDS / 2];
+    foreach (ids[k]) begin
+      if (ids[k] != x) begin
+        issue(k % LANES, ids[k], CLASS_DATA, 1, tags[ids[k]]);
+      end
+    end
+    wait_lanes_sent();
+    foreach (ids[k]) begin
+      push_request(OP_CLOSE, ids[k], host[ids[k]].gen, 0, '0);
+      host[ids[k]].close_queued = 1;
+    end
+    wait_idle();
+    check_reg(A_STATUS, "issue_begin, every ID but X draining");
+
+    for (int offset = -12; offset <= 12; offset++) begin
+      string where = $sformatf("issue_begin, BEGIN %0d cycles after the issue", offset);
+      string outcome = "allocated";
+      int lane = (offset + 12) % LANES;
+      int ticket = begins_pushed;
+      int tag;
+      longint issue_at;
+      bit allocated;
+
+      // The issue of a free tag for X, log class, and the BEGIN
+      if (offset < 0) begin
+        where = $sformatf("issue_begin, BEGIN %0d cycles before the issue", -offset);
+      end
+      if (offset <= 0) begin
+        push_begin();
+        step(-offset);
+        issue(lane, x, CLASS_LOG, 1, tag);
+      end else begin
+        issue(lane, x, CLASS_LOG, 1, tag);
+        step(offset);
+        push_begin();
+      end
+      wait_response(ticket, id, gen, ok);
+      wait_sent(lane, tag);
+      issue_at = tag_sent[lane][tag];
+      if (!begin_edge.exists(ticket) || begin_edge[ticket] - issue_at != offset) begin
+        fail($sformatf("%s: issue sent at edge %0d, BEGIN at %0d", where, issue_at, begin_edge.exists(ticket) ? begin_edge[ticket] : -1));
+      end
+      allocated = ok && id == x;
+      if (ok && id != x) begin
+        fail($sformatf("%s: BEGIN got ID %0d, which holds a data persist", where, id));
+      end
+
+      // One order or the other, in the response and the error registers alike
+      step(12);
+      read_reg(A_ERROR_COUNT + 12'(4 * ERR_ISSUE_FREE), count);
+      read_reg(A_ERROR_FLAGS, flags);
+      if (allocated && (count[15:0] != 0 || flags[ERR_ISSUE_FREE] !== 1'b0)) begin
+        fail($sformatf("%s: BEGIN got ID %0d and ISSUE_FREE was counted as well (ERROR_COUNT_2 %0d, ERROR_FLAGS %h)", where, x, count[15:0], flags));
+      end
+      if (!allocated && (count[15:0] != 1 || flags[ERR_ISSUE_FREE] !== 1'b1)) begin
+        fail($sformatf("%s: BEGIN answered full, ERROR_COUNT_2 %0d and ERROR_FLAGS %h", where, count[15:0], flags));
+      end
+      check_reg(A_ERROR_COUNT + 12'(4 * ERR_ISSUE_FREE), where);
+      check_reg(A_ERROR_FLAGS, where);
+      if (!allocated) begin
+        outcome = "answered full";
+      end
+      note($sformatf("%s: %s", where, outcome));
+
+      // Issue counted first, so X waits for the acknowledgment
+      if (!allocated) begin
+        open_tx(id, gen, ok);
+        if (ok) begin
+          fail($sformatf("%s: BEGIN got ID %0d while the issue is not acknowledged", where, id));
+        end
+        ack_now(lane, tag);
+        step(30);
+        open_tx(id, gen, ok);
+        if (!ok || id != x) begin
+          fail($sformatf("%s: BEGIN after the acknowledgment gave ID %0d (ok %0d), expected %0d", where, id, ok, x));
+        end
+      end else begin
+        ack_now(lane, tag);
+      end
+      if (host[x].active) begin
+        close_tx(x);
+        wait_commit(x, 200);
+      end
+      wait_idle();
+      check_reg(A_BEGIN_FULL, where);
+      write_reg(A_ERROR_COUNT + 12'(4 * ERR_ISSUE_FREE), 32'd0);
+      write_reg(A_ERROR_FLAGS, 32'(1 << ERR_ISSUE_FREE));
+    end
+    check_registers("after the issues against BEGINs");
+    checked("issue for a FREE ID against a BEGIN", failures_start);
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -3500,6 +3995,11 @@ module tct_tb;
       "contention": test_contention();
       "lives": test_lives();
       "every_id": test_every_id();
+      "tap_reset": test_tap_reset();
+      "tap_update": test_tap_update();
+      "cfg_stop_clear": test_cfg_stop_clear();
+      "inspect_busy": test_inspect_busy();
+      "issue_begin": test_issue_begin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
