@@ -6,7 +6,7 @@ it and got only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan and the requirements added six more cases (S1 to S6), the protocol
 models found one (P1, with M1 the same case as S2), the flow's runs found
-F1 to F18, and the exception figures of the sign-off run on r07 gave C2. C1
+F1 to F19, and the exception figures of the sign-off run on r07 gave C2. C1
 and C5 are faults of CI and of the testbench rather than of the plan. The
 table gives each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the testbench's ``+test=``
@@ -216,6 +216,11 @@ runs.
      - medium
      - Open. ``flow/eco_clock.tcl`` (commit 4208f21) extracts the routed wires at TT and moves the driving buffer of any leaf whose register clock pins exceed 55 ps to the centre of its sinks, legalizing only that buffer; the ECO route then routes its two nets again.
      - Run r20e: the stage found the same ten pins (69.0 ps with the flow's extraction) and moved the buffer from (131.27, 55.08) to (115.67, 53.46) um; the nets were not routed again, so no slew after the move has been measured
+   * - F19
+     - ``constraints/flow.sdc`` gives core_rst_n the scan modes' 450 ps input delay, so that the flow repairs the single-cycle scan-mode path into the phase counter. That delay also counts against the functional 1 ns bound into the core reset synchronizer, which the functional modes time with an input delay of 0. The flow then reads a path that no sign-off mode has: -115.9 ps after the tree and -229.4 ps at the end of the global-routing stage of r23, where timing repair put a BUFx16f on the pin's net.
+     - low
+     - Open. The fix is to keep the functional input delay in ``flow.sdc`` and bound the path into the phase counter and the scan enable registers by ``set_max_delay 1450``, the core period plus the tester's 450 ps. It changes every flow stage's inputs, so it waits for the next layout run.
+     - r23's tree and global-routing reports (``runs/r23_rtl_repairs_laid_out.rst``)
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

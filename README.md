@@ -9,18 +9,28 @@ depends on has committed. It is one flat block, `copepod_tct`, in ASAP7 at
 1.0 GHz, with twelve SRAM macros, full scan in four staggered clock groups and
 memory BIST.
 
-![layout of trial r20t: r20 routed in detail to 106 router violations, with fillers, without the ECO stage; not signed off](runs/img/r20t_route.png)
+![layout of trial r20t, on the RTL before the repairs: r20 routed in detail to 106 router violations, with fillers, without the ECO stage; not signed off](runs/img/r20t_route.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints,
-scan stitching, the clock tree and the flow to GDS are in place. `make
-signoff` ran end to end on run r07 at the old outline (SIGNOFF FAIL), and
-the stages after routing have now run on the first routed database of the
-5:1 outline of the limits (394.2 x 78.84 um), trial r20t, which left out
-the ECO stage; the ECO stage has since run on it to the point of routing
-(r20e), without a routed result. Every open item is in `signoff/pending`. The RTL is frozen
-(below).
+scan stitching, the clock tree and the flow to GDS are in place. The RTL was
+repaired once after layout (commit 5d7aba4, see RTL freeze below), and run
+r23 lays out the repaired RTL (`runs/r23_rtl_repairs_laid_out.rst`). It ran
+every stage from synthesis on an empty build cache to the end of global
+routing, with no overflow, and its detailed routing was still running when
+this was written. No database of the repaired RTL has been routed to the
+end, repaired by the ECO stage or signed off. Layout figures below that name
+r07 to r22 are of the RTL before the repairs. Every open item is in
+`signoff/pending`.
 
-Runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
+At the end of r23's global-routing stage the worst path of a sign-off mode
+reads -102.5 ps at SS, and hold +10.1 ps. The strips' clock trees came out
+about 50 ps later than r20's after the tree and 120 ps later on the global
+routes, and the worst paths run between a leaf-gated register of one strip
+and a register tree of another, with 150 to 200 ps of skew against them.
+The flow's own SDC also makes a path that no sign-off mode has (-229.4 ps,
+design review F19), whose fix waits for the next layout run.
+
+On the RTL before the repairs, runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
 hold and placement steps: hold is repaired in a stage of its own, one clock
 scope and corner set per session (design review F8); the tree builder no
 longer pads the configuration clock gates (F9); the slices are balanced on
