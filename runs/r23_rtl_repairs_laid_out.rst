@@ -64,3 +64,30 @@ the tree (r20: 437.4 to 459.7 ps after it), and the balance on the global
 routes then delayed every strip to the latest, 617.4 ps. The clock tree is
 the cause rather than the logic, so detailed routing went ahead, and the
 ECO stage's repair on the extracted wires is to take these paths.
+
+Placement (cell density, light is dense) shows the bright band along the
+top of the west and east slice fences again, where r20 left most of its
+last router violations (design review F11):
+
+.. image:: img/r23_place.png
+
+.. image:: img/r23_place_density.png
+
+Detailed routing
+----------------
+
+Detailed routing started from the end of the global-routing stage on twelve
+threads, with a snapshot after each round in
+``build/flow/route_snapshots``. It starts well behind r20:
+
+===== ======= =======
+round r20     r23
+===== ======= =======
+0     69,996  93,311
+1     32,507  51,661
+===== ======= =======
+
+Round 0 took 36 minutes and round 1 44 minutes, at up to 34.4 GB. The
+route was still running when this record was written, so no routed
+database, ECO stage or sign-off run of r23 exists yet, and the figures of
+the routed checks in the README are of the RTL before the repairs.

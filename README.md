@@ -105,7 +105,7 @@ at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
 | utilization | 54% | 53.8% planned at the 5:1 outline for r10b's 16,456 um2 after global routing; 50.2% routed in r07 at the old outline | floorplan of r11; r07 routed | planned; not routed at the new outline |
 | global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
 | outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54% | r11 floorplan | met by the floorplan; not yet judged by sign-off on a routed block |
-| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 74,665 synthesized at IDS = 96, 11,837 of them flip-flops; 81,169 at the end of r20's global routing, with the tree, hold buffers and repairs and without its 4,872 taps; 87,798 synthesized at IDS = 128 | `make synth` on the frozen RTL; r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
+| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 75,834 synthesized at IDS = 96, 12,125 of them flip-flops, on the repaired RTL (74,665 and 11,837 on the frozen RTL); 83,880 at the end of r23's global routing, with the tree, hold buffers and repairs and without its 4,872 taps (r20: 81,169); 87,798 synthesized at IDS = 128 on the frozen RTL | `make synth` in r23; r23 and r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
 | static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | Trial r20t (routed, no ECO), sign-off power and ir (workload bench's peak window, every macro at its specified power, 81 VDD and 78 VSS bump points of the 5:1 outline): 2.03% (14.2 mV) on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% (12.9 mV) on VSS at the east one (269.81, 52.61 um), unscaled. Trial r20s (round-8 snapshot, 118 mW, window 323.6 to 2323.6 ns) read the same two figures; worst standard cells 1.12% and 1.23%. The flow's routed estimate (`make ir-routed`) on the same database: 2.04% and 1.81%. r07 (old outline): 2.83% and 2.76% | r20t and r20s trials (no ECO); r07 routed | met on the trials; not yet on a final database |
 | static IR, worst shift cycle | 3% per rail at 1.25 times | Trial r20t (routed, no ECO): 0.71% VDD (4.99 mV) and 0.72% VSS (5.03 mV) at a tag map 6 clock buffer (318.82, 26.19 um), cycle 10 of the shift window, 2986.5 to 2987.5 ns, 28.4 mW at 1.25 times, macros at 0.05 mW; r20s read the same. r07: 0.90% and 0.90% | r20t, `scripts/ir_shift.sh` in `make signoff`; r20s; r07 routed | met on the trials; not yet on a final database |
 | no unknown control output after reset | none | none on the routed netlist | r20t and r07, `scripts/xcheck.sh` in `make signoff` | met |
