@@ -40,7 +40,7 @@ $(SIM_BIN): $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)
 
 sim: $(SIM_BIN)
 	@fail=0; for t in $(if $(TEST),$(TEST),$(TESTS)); do \
-	  args=$$(python3 -c "import json,sys; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0]=='+test='+sys.argv[1]))" $$t); \
+	  args=$$(python3 -c "import json,sys; print(next((p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0]=='+test='+sys.argv[1]), '+test='+sys.argv[1]))" $$t); \
 	  $(SIM_BIN) +verilator+seed+1 $$args +period_ns=1 >$(SIM_DIR)/$$t.log 2>&1; \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$t.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass $$t"; else echo "FAIL $$t: $$last"; fail=1; fi; \

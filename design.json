@@ -78,10 +78,10 @@
    "+test=rate",
    "+test=depend",
    "+test=backpressure",
-   "+test=errors,issue_begin",
-   "+test=limits,inspect_busy",
-   "+test=reset_core,tap_reset",
-   "+test=reset_cfg,cfg_stop_clear,tap_update",
+   "+test=errors",
+   "+test=limits",
+   "+test=reset_core",
+   "+test=reset_cfg",
    "+test=tap +memory_defect=g_tagmap0:0:60:1:400,g_tagmap7:40:20:1:0,g_row0:120:33:0:0,g_state1:100:5:1:1500",
    "+test=contention",
    "+test=lives",

@@ -79,6 +79,13 @@ what = "unread_input"
 names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no writable register field lies above bit 15, so the upper half of the write data and its byte strobes are unused"
 
+# The repair tests of commit 5d7aba4, as a second build of the same bench, since
+# design.json's bench holds at most twelve runs
+[[extra_bench]]
+top = "tct_tb"
+files = ["tb/tct_ref_model.sv", "tb/tct_tb.sv"]
+plusargs = ["+test=tap_reset", "+test=tap_update", "+test=cfg_stop_clear", "+test=inspect_busy", "+test=issue_begin"]
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"

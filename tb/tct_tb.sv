@@ -3944,40 +3944,6 @@ module tct_tb;
     checked("issue for a FREE ID against a BEGIN", failures_start);
   endtask
 
-  // One run can hold several tests, named with commas, each from a fresh block
-  task automatic run_test(input string name);
-    case (name)
-      "workload": test_workload();
-      "rate": test_rate();
-      "depend": test_depend();
-      "backpressure": test_backpressure();
-      "errors": test_errors();
-      "limits": test_limits();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "tap": test_tap();
-      "contention": test_contention();
-      "lives": test_lives();
-      "every_id": test_every_id();
-      "tap_reset": test_tap_reset();
-      "tap_update": test_tap_update();
-      "cfg_stop_clear": test_cfg_stop_clear();
-      "inspect_busy": test_inspect_busy();
-      "issue_begin": test_issue_begin();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
-
-  task automatic restart();
-    wait_idle();
-    for (int i = 0; i < IDS; i++) begin
-      cdone_hold[i] = 0;
-    end
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    bring_up();
-  endtask
-
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -4016,22 +3982,26 @@ module tct_tb;
     join_none
 
     bring_up();
-    begin
-      string names[$];
-      int from = 0;
-      for (int i = 0; i <= test_name.len(); i++) begin
-        if (i == test_name.len() || test_name[i] == ",") begin
-          names.push_back(test_name.substr(from, i - 1));
-          from = i + 1;
-        end
-      end
-      foreach (names[k]) begin
-        if (k > 0) begin
-          restart();
-        end
-        run_test(names[k]);
-      end
-    end
+    case (test_name)
+      "workload": test_workload();
+      "rate": test_rate();
+      "depend": test_depend();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "limits": test_limits();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "tap": test_tap();
+      "contention": test_contention();
+      "lives": test_lives();
+      "every_id": test_every_id();
+      "tap_reset": test_tap_reset();
+      "tap_update": test_tap_update();
+      "cfg_stop_clear": test_cfg_stop_clear();
+      "inspect_busy": test_inspect_busy();
+      "issue_begin": test_issue_begin();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
     step(10);
     $display("FIGURE cycles %0d", rising_edges);
     failures += model.failures;

@@ -176,6 +176,10 @@ bench that fails on the RTL before it:
 | an issue is flagged ISSUE_FREE only if its ID is still FREE two cycles after the count | a BEGIN in that window got the ID and the issue was flagged as well | `issue_begin` |
 | core_rst_n keeps single-cycle setup and hold into the phase counter and scan enable registers in shift and capture | the 4 ns bound without hold, and the case analysis in shift, left the documented shift alignment unconstrained | constraints only |
 
+The five tests run as a second build of the bench (`[[extra_bench]]` in
+`signoff/copepod_tct.toml`), because the sign-off tool allows design.json's
+bench twelve runs; `make sim TEST=name` also runs each of them.
+
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Documents
