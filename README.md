@@ -89,6 +89,13 @@ No sign-off run followed, and the block's figures stay r20t's.
 
 Figures from the testbench come from `signoff run --only lock,design,bench,coverage,mutants`
 at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
+On the repaired RTL, the CI run of commit 7ab984c passed ten of the twelve
+bench runs, with the repair tests chained after other tests: `tap_reset`,
+`cfg_stop_clear` and `tap_update` passed, and `issue_begin` and
+`inspect_busy` failed on state that the test before them left. They now run
+as an extra bench, each from a fresh start, and neither that bench nor
+coverage and mutants on the repaired RTL had finished when this was
+written.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
