@@ -84,7 +84,7 @@ reason = "no writable register field lies above bit 15, so the upper half of the
 [[extra_bench]]
 top = "tct_tb"
 files = ["tb/tct_ref_model.sv", "tb/tct_tb.sv"]
-plusargs = ["+test=tap_reset", "+test=tap_update", "+test=cfg_stop_clear", "+test=inspect_busy", "+test=issue_begin"]
+plusargs = ["+test=tap_reset", "+test=tap_update", "+test=cfg_stop_clear", "+test=inspect_busy", "+test=issue_begin", "+test=issue_free_ids"]
 
 # Clock domain crossings
 [[crossing]]

@@ -3944,6 +3944,110 @@ module tct_tb;
     checked("issue for a FREE ID against a BEGIN", failures_start);
   endtask
 
+  // Every ID gets an issue of a free tag while it is FREE, first alone, which
+  // takes slot 0 of its bank, then in two rounds of same-cycle pairs with
+  // another ID of its bank. The pairs leave at one rotation phase and the
+  // second round swaps their lanes, so every ID takes slot 1 in one of them.
+  // After each issue or pair is acknowledged, ERROR_COUNT_2 must hold one
+  // count per issue and ERROR_FLAGS bit 2 alone, and both are then cleared.
+  task automatic test_issue_free_ids();
+    bit reported_alone [IDS];
+    logic [31:0] count;
+    logic [31:0] flags;
+    int pairs = BANKS * ((BANK_IDS + 1) / 2);
+    int failures_start = failures_now();
+
+    check_registers("issue_free_ids, after reset");
+    for (int round = 0; round < 3; round++) begin
+      int units = (round == 0) ? IDS : pairs;
+      for (int unit = 0; unit < units; unit++) begin
+        int ids [$];
+        int lanes [$];
+        int tags [$];
+        int slot_ids [BANK_KEYS];
+        string where;
+        longint due_edge;
+        longint sent_edge;
+        int first_lane;
+
+        // One ID alone, or the IDs at indexes 2m and 2m+1 of one bank
+        if (round == 0) begin
+          ids.push_back(unit);
+          lanes.push_back(unit % LANES);
+        end else begin
+          int bank = unit % BANKS;
+          int index = 2 * (unit / BANKS);
+          int lane = unit % LANES;
+          ids.push_back(BANKS * index + bank);
+          ids.push_back(BANKS * ((index + 1) % BANK_IDS) + bank);
+          lanes.push_back(round == 1 ? lane : (lane + 1) % LANES);
+          lanes.push_back(round == 1 ? (lane + 1) % LANES : lane);
+        end
+
+        // Issues at the rotation start, then their acknowledgments
+        wait_rotation_start();
+        due_edge = rising_edges + 1;
+        foreach (ids[k]) begin
+          int tag;
+          issue(lanes[k], ids[k], CLASS_LOG, 1, tag);
+          tags.push_back(tag);
+        end
+        wait_lanes_sent();
+        sent_edge = tag_sent[lanes[0]][tags[0]];
+        foreach (ids[k]) begin
+          if (tag_sent[lanes[k]][tags[k]] != due_edge) begin
+            fail($sformatf("issue_free_ids, round %0d: issue of ID %0d sent at edge %0d, expected %0d", round, ids[k], tag_sent[lanes[k]][tags[k]], due_edge));
+          end
+          ack_now(lanes[k], tags[k]);
+        end
+        wait_idle();
+
+        // Events sampled at edge t are accepted at edge t+3. The first accept
+        // after core reset, at the fourth edge after the pin rises, has lane
+        // 0 first, and the order moves on one lane a cycle. The first ID of a
+        // bank in that order takes slot 0.
+        first_lane = int'((sent_edge - core_release_edge - 1) % LANES);
+        slot_ids[0] = ids[0];
+        slot_ids[1] = -1;
+        if (ids.size() > 1) begin
+          if ((lanes[1] - first_lane + LANES) % LANES < (lanes[0] - first_lane + LANES) % LANES) begin
+            slot_ids[0] = ids[1];
+            slot_ids[1] = ids[0];
+          end else begin
+            slot_ids[1] = ids[1];
+          end
+        end
+        if (ids.size() == 1) begin
+          where = $sformatf("issue_free_ids, ID %0d alone through slot 0 of bank %0d", ids[0], ids[0] % BANKS);
+        end else begin
+          where = $sformatf("issue_free_ids, round %0d, ID %0d through slot 0 and ID %0d through slot 1 of bank %0d", round, slot_ids[0], slot_ids[1], ids[0] % BANKS);
+        end
+
+        // One count per issue and the flag alone
+        read_reg(A_ERROR_COUNT + 12'(4 * ERR_ISSUE_FREE), count);
+        read_reg(A_ERROR_FLAGS, flags);
+        if (count[15:0] != 16'(ids.size())) begin
+          string lost = "";
+          if (ids.size() > 1 && count[15:0] == 16'd1 && reported_alone[slot_ids[0]]) begin
+            lost = $sformatf(", so the report of ID %0d through slot 1 is lost", slot_ids[1]);
+          end
+          fail($sformatf("%s: ERROR_COUNT_2 reads %0d, expected %0d%s", where, count[15:0], ids.size(), lost));
+        end else if (ids.size() == 1) begin
+          reported_alone[ids[0]] = 1;
+        end
+        if (flags !== 32'(1 << ERR_ISSUE_FREE)) begin
+          fail($sformatf("%s: ERROR_FLAGS reads %h, expected bit 2 alone", where, flags));
+        end
+        check_reg(A_ERROR_COUNT + 12'(4 * ERR_ISSUE_FREE), where);
+        check_reg(A_ERROR_FLAGS, where);
+        write_reg(A_ERROR_COUNT + 12'(4 * ERR_ISSUE_FREE), 32'd0);
+        write_reg(A_ERROR_FLAGS, 32'(1 << ERR_ISSUE_FREE));
+      end
+    end
+    check_registers("after the issues for FREE IDs");
+    checked("ISSUE_FREE for every ID through both slots", failures_start);
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -4000,6 +4104,7 @@ module tct_tb;
       "cfg_stop_clear": test_cfg_stop_clear();
       "inspect_busy": test_inspect_busy();
       "issue_begin": test_issue_begin();
+      "issue_free_ids": test_issue_free_ids();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
