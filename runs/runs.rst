@@ -38,7 +38,7 @@ r21c  .       .             .       .        .          .         .        .    
 r22   .       placement     .       -314.5   -136,123.7 -7.4      .        .      394.2 x 78.84 um
 r22b  .       global route  81,009  -65.1    -4,153.5   +10.2     0        .      394.2 x 78.84 um
 r20t  ffc71a2 trial         81,169  .        .          .         0        106    394.2 x 78.84 um
-r23   8fb68fc detail route  83,880  -229.4   -13,866.7  +10.1     0        .      394.2 x 78.84 um
+r23   8fb68fc sign-off      83,880  -205.4   -126,500   -54.8     0        23,841 394.2 x 78.84 um
 r20e  4208f21 ECO trial     81,291  +5.2     0          +5.9      .        28,909 394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
@@ -158,10 +158,14 @@ r20e  4208f21 ECO trial     81,291  +5.2     0          +5.9      .        28,90
 
 - r23: the repaired RTL of commit 5d7aba4 with the scan-mode reset
   constraints, every stage from synthesis on an empty cache, with r20's flow
-  (:doc:`r23_rtl_repairs_laid_out`). Timing is at the end of the
-  global-routing stage; its worst endpoint is a flow-only path (design
-  review F19), and the worst path of a sign-off mode there is -102.5 ps.
-  Detailed routing ran from that stage; DRC is left empty until it ends.
+  (:doc:`r23_rtl_repairs_laid_out`). Detailed routing was resumed from round
+  2 and stepped through row 13 of the router's schedule, and stopped at
+  23,841 violations (the DRC column); the ECO stage did not run, and ``make
+  signoff RECORD=1`` ran on the tree of commit 3ba1c7b. Timing is sign-off's
+  on the extracted wires: setup in func and mbist at SS, hold at FF. At the
+  end of the global-routing stage the worst path of a sign-off mode read
+  -102.5 ps and hold +10.1 ps (the flow's own worst endpoint, -229.4 ps, is
+  a flow-only path, design review F19).
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

@@ -9,116 +9,82 @@ depends on has committed. It is one flat block, `copepod_tct`, in ASAP7 at
 1.0 GHz, with twelve SRAM macros, full scan in four staggered clock groups and
 memory BIST.
 
-![layout of trial r20t, on the RTL before the repairs: r20 routed in detail to 106 router violations, with fillers, without the ECO stage; not signed off](runs/img/r20t_route.png)
+![layout of run r23, the repaired RTL: routed in detail to 23,841 router violations, with fillers, without the ECO stage; not signed off](runs/img/r23_route.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints,
 scan stitching, the clock tree and the flow to GDS are in place. The RTL was
-repaired once after layout (commit 5d7aba4, see RTL freeze below), and run
-r23 lays out the repaired RTL (`runs/r23_rtl_repairs_laid_out.rst`). It ran
-every stage from synthesis on an empty build cache to the end of global
-routing, with no overflow, and its detailed routing was still running when
-this was written. No database of the repaired RTL has been routed to the
-end, repaired by the ECO stage or signed off. Layout figures below that name
-r07 to r22 are of the RTL before the repairs. Every open item is in
-`signoff/pending`.
+repaired once after layout (commit 5d7aba4, see RTL freeze below). Run r23
+(`runs/r23_rtl_repairs_laid_out.rst`) lays out the repaired RTL with the
+scan-mode reset constraints: every stage from synthesis, detailed routing
+stopped at 23,841 router violations, no ECO stage, then the fillers, the
+GDS and `make signoff RECORD=1`. That sign-off run gives SIGNOFF FAIL. Every
+open item is in `signoff/pending`. Layout figures that name r07 to r22 are
+of the RTL before the repairs.
 
-At the end of r23's global-routing stage the worst path of a sign-off mode
-reads -102.5 ps at SS, and hold +10.1 ps. The strips' clock trees came out
-about 50 ps later than r20's after the tree and 120 ps later on the global
-routes, and the worst paths run between a leaf-gated register of one strip
-and a register tree of another, with 150 to 200 ps of skew against them.
-The flow's own SDC also makes a path that no sign-off mode has (-229.4 ps,
-design review F19), whose fix waits for the next layout run.
+On r23, sign-off's bench, coverage, mutants, gate-level runs (24 of 24, the
+`tap` run's March C- BIST of all twelve macros with planted defects among
+them), equivalence, crossings, IR drop and the project's own scan
+simulation, X check, shift-cycle IR drop, threshold-voltage share and
+floorplan check pass. It fails on what the unfinished routing and the
+missing ECO stage leave:
 
-On the RTL before the repairs, runs r15 to r20 (`runs/runs.rst`) fixed five faults in the flow's clock,
-hold and placement steps: hold is repaired in a stage of its own, one clock
-scope and corner set per session (design review F8); the tree builder no
-longer pads the configuration clock gates (F9); the slices are balanced on
-the global routes (F10); with a tenth of M4 to M7 held back, the first
-global routes of r16 to r20 leave no overflow (F7); and the merge network's
-oldest-stamp registers are inside its fence (F12). r20 reads -5.8 ps of
-setup (TNS -28.2 ps) and +13.5 ps of hold at SS on global-route parasitics
-at the end of the global-routing stage, with 81,169 cells. `make grt
-FLOW_THREADS=3` rebuilt r20 on a new machine with the same figures at every
-stage.
+- routing: 23,664 violations, 70% of the router's markers in the band from
+  y = 60 um to the top of the die; LVS 570 shorts; DRC 1,082 markers in 17
+  judged rules on the deck's 64 windows, most of them in that band;
+- setup -205.4 ps in func and mbist at SS (2,338 endpoints), the worst from
+  the last inspected ID (`inspect_id_shown`) to slice 0's inspection word;
+  hold -54.8 ps at FF (353 endpoints), state macro 0's write data worst;
+- slew over 320 ps on 178 pins at SS, and port registers up to 74.8 ps
+  from the mean clock arrival against 50 ps.
 
-r20's detailed routing was resumed from its snapshots. A resume now starts a
-fresh session after DRT-1231 (design review F15), and with
-`ROUTE_RESUME_ROW` it steps on through the router's own repair schedule
-instead of starting its costs again. Stepped from the resumed run's round
-12 (935 violations) through rows 13 to 37, it reached 106 violations; the
-unbroken run of the first machine had 146 after its round 23, the last
-count recorded before its machine was lost. 74 of the 106 lie in
-one patch at the top of slice 0's fence (F11), where global placement's
-timing-driven rounds had piled 568 repair buffers that join no fence above
-the fence edge (run r22). Taking those buffers out before legalization
-(r22b) emptied the band but cost setup at global route, and has not been
-routed in detail, so the flow stays r20's
-(`runs/r22_repair_buffers_out_of_the_fence_edges.rst`).
+Two causes lie before routing. The strips' clock trees came out later than
+r20's (slice means 598.8 to 617.9 ps on the global routes against 466.7 to
+494.9), and the worst paths run between a leaf-gated register of one strip
+and a register tree of another, with up to 219 ps of skew against them
+(sign-off, func at SS); and the router starts from a third more violations
+than r20's (93,311 after round 0 against 69,996), and 70% of those left lie
+in the top band. The flow's own SDC also times a path that no sign-off mode
+has (design review F19), whose fix waits for the next layout run.
 
-Trial r20t (`runs/r20t_stepped_routing_trial.rst`) ran the fillers, the GDS,
-the hand-off views and `make signoff` on that routed database without the
-ECO stage, whose detailed route would have run for hours on the 106
-violations. It found that the floorplan check's chain trace stopped at the
-hold stage's delay cells (F16, fixed); the scan simulation passed all 32
-chains there. Its `make signoff` gave SIGNOFF FAIL with 22 checks passing:
-the gate-level runs passed 24 of 24 on the routed netlist, the `tap` run's
-March C- BIST of all twelve macros among them; the DRC deck found no marker
-in a judged rule on the 64 windows it drew and on 64 others (`--seed 2`);
-the functional-peak IR read 2.03% on VDD and 1.85% on VSS and the worst
-shift cycle 0.71% and 0.72%, inside 2.4% and 3%. Open: the router's 106
-violations and the 16 LVS shorts they make; setup -94.9 ps in func and
-mbist at SS and hold -20.1 ps at FF; clock slew at TT (71.2 ps against 60
-on 10 pins); slew on 114 pins at SS. Those timing figures are what the ECO
-stage repairs.
-
-Run r20e (`runs/r20e_eco_on_the_routed_database.rst`) ran the ECO stage on
-r20t's routed database. Its repair, on the wires extracted as sign-off
-reads them, took setup from -94.9 to +5.2 ps and hold from -20.1 to +5.9 ps
-at SS and FF, and slew violations from 114 to 5, before routing; a new
-clock-slew stage moved the leaf driver behind the 10 slow clock pins to its
-registers (F18). Routing the changed nets again failed twice with about two
-million router violations, because `extract_parasitics` changes the
-database that it reads (F17); extraction now runs in a session of its own.
-The third attempt's route started at 28,909 violations and was stopped: it
-stepped only the schedule's last rows, meant for a few hundred markers. The
-ECO route now runs the router's own schedule from its start (not yet run).
-No sign-off run followed, and the block's figures stay r20t's.
+The runs before r23 (`runs/runs.rst`) fixed the flow's clock, hold,
+balance, placement and routing steps (design review F7 to F18). On the RTL
+before the repairs, r20 reached -5.8 ps of setup and +13.5 ps of hold at the
+end of global routing, and its routing, resumed and stepped through the
+router's own schedule, reached 106 violations (trial r20t, SIGNOFF FAIL with
+22 checks passing). The ECO stage's repair on r20t's extracted wires
+reached setup +5.2 ps and hold +5.9 ps before re-routing (run r20e); the
+route of the changed nets has not yet been completed on any database.
 
 ## Targets and results
 
-Figures from the testbench come from `signoff run --only lock,design,bench,coverage,mutants`
-at commit d4d6545; figures from the flow name their run (`runs/runs.rst`).
-On the repaired RTL, the CI run of commit 7ab984c passed ten of the twelve
-bench runs, with the repair tests chained after other tests: `tap_reset`,
-`cfg_stop_clear` and `tap_update` passed, and `issue_begin` and
-`inspect_busy` failed on state that the test before them left. They now run
-as an extra bench, each from a fresh start, and neither that bench nor
-coverage and mutants on the repaired RTL had finished when this was
-written.
+Figures from the testbench and the layout of the repaired RTL come from run
+r23's `make signoff RECORD=1` (`runs/r23_rtl_repairs_laid_out.rst`), which
+ran on the tree of commit 3ba1c7b; its layout was routed to 23,841 router
+violations and had no ECO stage. Other figures from the flow name their
+run (`runs/runs.rst`).
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | events per cycle | at least 16 | 16.0 | bench `workload` | met (RTL) |
 | commit decisions per cycle | at least 1.0 | 1.000 | bench `rate` | met (RTL) |
 | acknowledgment to commit record | at most 14 cycles | 12 | bench `rate` | met (RTL) |
-| line and branch coverage | 90% each | 99.8% and 99.6% | sign-off coverage, bench of commit 159bca9 | met |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, bench of commit bb06c14 | met; one survivor listed below |
+| line and branch coverage | 90% each | 99.8% and 99.6% by the design's own bench | sign-off coverage in r23's `make signoff` | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants in r23's `make signoff` | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +3.0 ps (TNS 0), ideal clocks, at the 5:1 outline | r11 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | sign-off, extracted: setup -720.5 ps in func at SS (3,804 endpoints, clock-gate enables worst), -81.4 ps in shift and capture; hold -140.3 ps (shift, SS) and -106.2 ps (func, FF). The flow at the end of global routing (r20, SS, func view with the scan pins free): setup -5.8 ps (TNS -28.2 ps), hold +13.5 ps. Trial r20s (round-8 snapshot, no ECO), sign-off extracted: setup -89.1 ps in func and mbist at SS (1,221 endpoints), shift and capture met; hold -19.3 ps at FF (7 endpoints); the ECO stage's repair there, before re-routing: setup +5.1 ps, hold +5.5 ps. Trial r20t (routed to 106 violations, no ECO), sign-off extracted: setup -94.9 ps in func and mbist at SS (1,220 endpoints, -27.62 ns in all), shift and capture met; hold -20.1 ps at FF (7 endpoints), -2.6 ps at TT. Run r20e, the ECO stage's repair on r20t's extracted wires (SS and FF together), before re-routing: setup +5.2 ps, hold +5.9 ps; its route was stopped | r07 routed, `make signoff`; r20 global route; r20s and r20t trials; r20e | missed |
-| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | routed (r07): up to 111.0 ps from the mean at SS (105 of 674), 102.9 ps at FF. After the tree of r20, on placement parasitics at SS: slice means 437.4 to 459.7 ps, north port registers 419.7 to 464.3 ps (mean 444.9), south 433.0 to 479.7 ps (mean 447.7). On the global routes after the balance there: slice means 466.7 to 494.9 ps in r20. Trial r20t (routed, no ECO): sign-off's port-register items pass; 67 of its 71 clock items pass, the other 4 being clock slew at TT | r07 routed, `make signoff`; r20 tree and global route; r20t | met on the trial r20t; not yet on a final database |
-| scan chains | 32, within one flip-flop, four groups | 32 chains of 367 to 368; the floorplan check and the scan simulation (11,818 flush bits, two captures) pass on the routed netlist | r07 routed | met |
-| SLVT share | at most 25% of cells | 3.1% of 81,169 standard cells (2,478) | r20t routed, `scripts/vt_share.tcl` in `make signoff`; r07: 3.1% of 91,194 | met |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | r23 (repaired RTL, routed to 23,841 router violations, no ECO stage), sign-off extracted: setup -205.4 ps in func and mbist at SS (2,338 of 26,772 endpoints, -126.5 ns in all; `inspect_id_shown` to slice 0's `inspect_word` worst), shift and capture meet setup; hold -54.8 ps at FF in func and capture (353 and 365 endpoints; `open_addr` to state macro 0's write data), -35.7 ps in shift at FF, -24.2 ps in capture at SS. At the end of r23's global-routing stage (SS, global-route parasitics): -102.5 ps on sign-off-mode paths, hold +10.1 ps. On the RTL before the repairs, trial r20t (routed to 106, no ECO): setup -94.9 ps, hold -20.1 ps; the ECO stage's repair on its extracted wires reached setup +5.2 ps and hold +5.9 ps before re-routing (r20e), and its route was not completed | r23 `make signoff`; r23 global route; r20t, r20e | missed |
+| clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | r23 (routed to 23,841 router violations, no ECO): port registers up to 74.8 ps from the mean at SS and 75.3 ps at TT, in func and mbist (14 of 631 over at SS, `n_crec_addr[22]` worst); clock slew passes at every corner. Slice means after r23's tree 489.7 to 510.2 ps (placement parasitics), 598.8 to 617.9 ps on the global routes after the balance (r20: 466.7 to 494.9). Trial r20t (RTL before the repairs): the port-register items passed | r23 `make signoff`, tree and global route; r20t | missed on r23 |
+| scan chains | 32, within one flip-flop, four groups | 32 chains of 376 to 377 (12,054 scan flip-flops); the floorplan check and the scan simulation (12,106 flush bits, two captures) pass on the routed netlist | r23 routed, `make signoff` | met |
+| SLVT share | at most 25% of cells | 3.7% of 83,880 standard cells (3,073) | r23 routed, `scripts/vt_share.tcl` in `make signoff` | met |
 | utilization | 54% | 53.8% planned at the 5:1 outline for r10b's 16,456 um2 after global routing; 50.2% routed in r07 at the old outline | floorplan of r11; r07 routed | planned; not routed at the new outline |
 | global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
 | outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54% | r11 floorplan | met by the floorplan; not yet judged by sign-off on a routed block |
-| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 75,834 synthesized at IDS = 96, 12,125 of them flip-flops, on the repaired RTL (74,665 and 11,837 on the frozen RTL); 83,880 at the end of r23's global routing, with the tree, hold buffers and repairs and without its 4,872 taps (r20: 81,169); 87,798 synthesized at IDS = 128 on the frozen RTL | `make synth` in r23; r23 and r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
-| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | Trial r20t (routed, no ECO), sign-off power and ir (workload bench's peak window, every macro at its specified power, 81 VDD and 78 VSS bump points of the 5:1 outline): 2.03% (14.2 mV) on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% (12.9 mV) on VSS at the east one (269.81, 52.61 um), unscaled. Trial r20s (round-8 snapshot, 118 mW, window 323.6 to 2323.6 ns) read the same two figures; worst standard cells 1.12% and 1.23%. The flow's routed estimate (`make ir-routed`) on the same database: 2.04% and 1.81%. r07 (old outline): 2.83% and 2.76% | r20t and r20s trials (no ECO); r07 routed | met on the trials; not yet on a final database |
-| static IR, worst shift cycle | 3% per rail at 1.25 times | Trial r20t (routed, no ECO): 0.71% VDD (4.99 mV) and 0.72% VSS (5.03 mV) at a tag map 6 clock buffer (318.82, 26.19 um), cycle 10 of the shift window, 2986.5 to 2987.5 ns, 28.4 mW at 1.25 times, macros at 0.05 mW; r20s read the same. r07: 0.90% and 0.90% | r20t, `scripts/ir_shift.sh` in `make signoff`; r20s; r07 routed | met on the trials; not yet on a final database |
-| no unknown control output after reset | none | none on the routed netlist | r20t and r07, `scripts/xcheck.sh` in `make signoff` | met |
-| equivalence and crossings | sign-off checks | pass on the routed database | r07, `make signoff` | met |
-| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects: on r07's routed netlist, on r17's global-routed netlist at the 5:1 outline, on the routed netlist of trial r20s (round-8 snapshot without the ECO stage, 2,459 s on three threads), and on the routed netlist of trial r20t (routed to 106 violations, without the ECO stage; 1,510 s into a `make signoff` on 12 threads). No netlist of this outline is final yet | r07 routed; r17 global route; r20s and r20t trials | met on r07 and the trials; not yet on a final netlist |
-| DRC, LVS, antennas | clean | r07 (old outline): 25,026 router violations and 4,449 shorts after two detailed-routing rounds; 1,324 DRC markers in 12 rules; 946 LVS shorts. 5:1 outline, routing not yet at the router's limit: 9,312 router violations after round 6 (r16), 5,366 after round 10 (r19), 624 after round 15 (r20, two runs alike), 146 after round 23 (r20's second run, the last count recorded before its machine was lost); 106 in r20t, r20's resumed routing stepped from round 12 through the router's schedule rows 13 to 37 (end-of-line keep-out 33, metal spacing 32, shorts 26, end-of-line spacing 10, cut spacing 5; 74 in F11's patch). Sign-off on r20t: drc found no marker in a judged rule on 64 of the die's 320 windows, nor on 64 others (`--seed 2`); routing lists the router's 106; LVS finds 16 shorts between nets. The kit has no antenna rules | r07 routed, `make signoff`; r16, r19 and r20 detailed route; r20t | missed |
+| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 75,834 synthesized at IDS = 96, 12,125 of them flip-flops, on the repaired RTL (74,665 and 11,837 on the frozen RTL); 83,880 at the end of r23's global routing and after its detailed routing, with the tree, hold buffers and repairs and without its 4,872 taps (r20: 81,169); 87,798 synthesized at IDS = 128 on the frozen RTL | `make synth` in r23; r23 and r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
+| static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | r23 (routed to 23,841 router violations, no ECO), sign-off power and ir (workload bench's peak window, every macro at its specified power, 81 VDD and 78 VSS bump points): 2.05% (14.4 mV) on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% (13.0 mV) on VSS at the east one (269.81, 52.61 um), unscaled; trial r20t read 2.03% and 1.85% | r23 `make signoff`; r20t | met on r23 before its ECO; not yet on a final database |
+| static IR, worst shift cycle | 3% per rail at 1.25 times | r23 (routed, no ECO): 0.53% VDD (3.71 mV) and 0.57% VSS (3.97 mV), cycle 4 of the shift window, 3052.5 to 3053.5 ns, 28.5 mW at 1.25 times, macros at 0.0625 mW each; trial r20t: 0.71% and 0.72% | r23, `scripts/ir_shift.sh` in `make signoff`; r20t | met on r23 before its ECO; not yet on a final database |
+| no unknown control output after reset | none | none on the routed netlist | r23, `scripts/xcheck.sh` in `make signoff` | met |
+| equivalence and crossings | sign-off checks | pass on the routed database (equiv 6 of 6, crossings 14 of 14) | r23 `make signoff` | met |
+| memory BIST on the final netlist | passing | sign-off gatesim passes 24 of 24 runs, including the `tap` run's March C- BIST of all twelve macros with planted macro defects, on r23's routed netlist (23,841 router violations, no ECO stage); on the RTL before the repairs it passed on r07, r17, r20s and r20t. No netlist is final yet | r23 `make signoff` | met on r23; not yet on a final netlist |
+| DRC, LVS, antennas | clean | r23 (repaired RTL): detailed routing stopped at 23,841 router violations (resumed from round 2, stepped through schedule row 13, no ECO stage); sign-off routing lists 23,664, LVS 570 shorts between nets, DRC 1,082 markers in 17 judged rules on the deck's 64 windows, most at x 290 to 297 um, y 62 to 70 um. On the RTL before the repairs, r20's routing resumed and stepped through rows 13 to 37 reached 106 router violations (trial r20t), with 16 LVS shorts and no DRC marker in a judged rule on 128 windows. The kit has no antenna rules | r23 `make signoff`; r20t | missed |
 
 The cell count stays above the estimate of about 50,000 after three attempts:
 IDS at its smallest (96), an area pass on the sequencer slices that took the
@@ -132,12 +98,27 @@ an ID. The eight-entry lane FIFOs with their tag-valid bits come next, at
 
 ## Surviving mutants
 
-One mutant of the default draw survives the bench of commit 159bca9, and
-again that of commit bb06c14 (`signoff run --only bench,mutants`): the
-merge network's stage minimum cleared after reset (rtl/tct_merge_oldest.sv:112).
-It only makes commits arrive earlier (the `depend` run ends at 4,955 cycles
-instead of 4,971), and the specification gives no lower bound on commit
-latency, so no check against it would be legitimate.
+One mutant of the default draw survives the bench in r23's `make signoff`
+(tree of commit 3ba1c7b), as it survived the benches of commits 159bca9 and
+bb06c14: the merge network's stage minimum cleared after reset
+(rtl/tct_merge_oldest.sv:112). It only makes commits arrive earlier (the
+`depend` run ends at 4,955 cycles instead of 4,971), and the specification
+gives no lower bound on commit latency, so no check against it would be
+legitimate.
+
+On the repaired RTL, the draw's mutant 3 survived the bench of commit
+c0411c0: one comparator of the delayed ISSUE_FREE check stuck at 0
+(rtl/tct_counter_bank.sv:169), which loses the report for one ID through
+one slot of one bank, where the bench reported ISSUE_FREE for a few IDs
+only. The extra-bench run `issue_free_ids` now issues a free tag for every
+ID while it is FREE, alone (slot 0) and in same-cycle pairs of one bank with
+the lanes swapped between two rounds (slot 1), and checks ERROR_COUNT_2 and
+ERROR_FLAGS against the reference model after each. It catches mutant 3,
+naming ID 44 through slot 1 of bank 0. On a copy of the RTL outside the
+repository, the comparator broken for each of the 192 combinations of bank,
+slot and index in turn failed the run each time. It issues one free tag a
+slot and only on a quiet block; the race of such an issue against a BEGIN
+is run for one ID (`issue_begin`).
 
 Two more, mutants 3 (an ID constant in the row pipeline's request-row match)
 and 97 (the log class of one counter-bank slot), survived the bench of commit
@@ -185,7 +166,8 @@ bench that fails on the RTL before it:
 
 The five tests run as a second build of the bench (`[[extra_bench]]` in
 `signoff/copepod_tct.toml`), because the sign-off tool allows design.json's
-bench twelve runs; `make sim TEST=name` also runs each of them.
+bench twelve runs, with `issue_free_ids` (see Surviving mutants); `make sim
+TEST=name` also runs each of them. In r23's `make signoff` all six passed.
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
