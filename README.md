@@ -77,7 +77,7 @@ run (`runs/runs.rst`).
 | SLVT share | at most 25% of cells | 3.7% of 83,880 standard cells (3,073) | r23 routed, `scripts/vt_share.tcl` in `make signoff` | met |
 | utilization | 54% | 53.8% planned at the 5:1 outline for r10b's 16,456 um2 after global routing; 50.2% routed in r07 at the old outline | floorplan of r11; r07 routed | planned; not routed at the new outline |
 | global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
-| outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54% | r11 floorplan | met by the floorplan; not yet judged by sign-off on a routed block |
+| outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54%; sign-off's goal on r23's routed block reads 31,079 um2 against at most 31,100 | r11 floorplan; r23 `make signoff` | met |
 | cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 75,834 synthesized at IDS = 96, 12,125 of them flip-flops, on the repaired RTL (74,665 and 11,837 on the frozen RTL); 83,880 at the end of r23's global routing and after its detailed routing, with the tree, hold buffers and repairs and without its 4,872 taps (r20: 81,169); 87,798 synthesized at IDS = 128 on the frozen RTL | `make synth` in r23; r23 and r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
 | static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | r23 (routed to 23,841 router violations, no ECO), sign-off power and ir (workload bench's peak window, every macro at its specified power, 81 VDD and 78 VSS bump points): 2.05% (14.4 mV) on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% (13.0 mV) on VSS at the east one (269.81, 52.61 um), unscaled; trial r20t read 2.03% and 1.85% | r23 `make signoff`; r20t | met on r23 before its ECO; not yet on a final database |
 | static IR, worst shift cycle | 3% per rail at 1.25 times | r23 (routed, no ECO): 0.53% VDD (3.71 mV) and 0.57% VSS (3.97 mV), cycle 4 of the shift window, 3052.5 to 3053.5 ns, 28.5 mW at 1.25 times, macros at 0.0625 mW each; trial r20t: 0.71% and 0.72% | r23, `scripts/ir_shift.sh` in `make signoff`; r20t | met on r23 before its ECO; not yet on a final database |
