@@ -24,10 +24,11 @@ set_multicycle_path -hold -end 6 -from [get_ports scan_en]
 # bounds these paths here, where the modes' case analysis is missing. scan_mode gets
 # the same 4 ns after its 3.5 ns input delay.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-# The phase counter and the scan enable registers take core_rst_n in one core cycle
-# in the scan modes, with the tester's 450 ps (tct_scan.tcl).
-set_input_delay {*}[at_mean_arrival clk_core] -max 450 [get_ports core_rst_n]
-set_max_delay 1000 -from [get_ports core_rst_n] -to [phase_inputs]
+# The phase counter and the scan enable registers take core_rst_n in one core cycle in
+# the scan modes, after the tester's 450 ps (tct_scan.tcl). The functional input delay of
+# 0 stays, because a larger one would also count against the synchronizer's bound, so
+# the 450 ps are added to the cycle here.
+set_max_delay 1450 -from [get_ports core_rst_n] -to [phase_inputs]
 set_max_delay 7500 -ignore_clock_latency -from [get_ports scan_mode]
 # Static while the flops sample them, so the hold check has no meaning
 set_false_path -hold -from [get_ports scan_mode]

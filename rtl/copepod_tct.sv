@@ -365,6 +365,7 @@ module copepod_tct
   logic [STAMP_W-1:0] now_stamp;
   logic [STAMP_W-1:0] wm_stamp;
   logic [ID_W-1:0] inspect_id;
+  logic [ID_W-1:0] inspect_id_next;
   logic [CNT_W-1:0] inspect_log_count;
   logic [CNT_W-1:0] inspect_data_count;
   logic [ERRS-1:0][3:0] event_err_count;
@@ -474,6 +475,7 @@ module copepod_tct
     .commit_pulse     (commit_pulse),
     .begin_full_pulse (begin_full_pulse),
     .inspect_id       (inspect_id),
+    .inspect_id_next  (inspect_id_next),
     .inspect_state    (inspect_state),
     .err_count        (commit_err_count)
   );
@@ -505,6 +507,7 @@ module copepod_tct
     .close_timeout      (close_timeout),
     .lane_credits       (lane_credits),
     .inspect_id         (inspect_id),
+    .inspect_id_next    (inspect_id_next),
     .core_up            (n_up),
     .open_count         (open_count),
     .timeout_count      (timeout_count),

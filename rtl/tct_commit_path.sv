@@ -74,6 +74,7 @@ module tct_commit_path
   output logic                      commit_pulse,
   output logic                      begin_full_pulse,
   input  logic [ID_W-1:0]           inspect_id,
+  input  logic [ID_W-1:0]           inspect_id_next,
   output logic [31:0]               inspect_state,
   output logic [ERRS-1:0][3:0]      err_count
 );
@@ -84,7 +85,8 @@ module tct_commit_path
   logic [ADDR_W-1:0] open_addr;
   logic [UTAG_W-1:0] open_utag;
   logic open_pop;
-  logic req_valid;
+  logic req_valid_next;
+  logic [ID_W-1:0] req_id_next;
   logic req_op;
   logic [ID_W-1:0] req_id;
   logic [GEN_W-1:0] req_gen;
@@ -160,7 +162,8 @@ module tct_commit_path
     .open_addr        (open_addr),
     .open_utag        (open_utag),
     .open_pop         (open_pop),
-    .req_valid        (req_valid),
+    .req_valid_next   (req_valid_next),
+    .req_id_next      (req_id_next),
     .req_op           (req_op),
     .req_id           (req_id),
     .req_gen          (req_gen),
@@ -197,22 +200,30 @@ module tct_commit_path
   // Inspection
   // The A lookup reads the inspected ID in cycles without a request. After
   // INSPECT_ID changes it takes the lookup from the request head for one
-  // cycle, so that the word shown under steady requests is of the new ID.
+  // cycle, so that the word shown under steady requests is of the new ID:
+  // head_valid is the head's valid while the core copy of INSPECT_ID equals
+  // the ID last looked up for inspection. head_valid is a register, computed
+  // from the values that the head's valid, the core copy of INSPECT_ID and
+  // the last inspected ID take at the next edge, and so is the lookup's ID,
+  // head_valid ? req_id : inspect_id, so that neither the compare nor the
+  // select stands between a register and the lookup.
   logic [ID_W-1:0] inspect_id_shown;
-  logic inspect_due;
+  logic [ID_W-1:0] inspect_shown_next;
+  logic inspect_due_next;
   logic inspect_load;
   logic head_valid;
+  logic head_valid_next;
   logic [ID_W-1:0] look_a_id;
 
-  assign inspect_due = inspect_id != inspect_id_shown;
-  assign head_valid = req_valid && !inspect_due;
   assign inspect_load = !head_valid;
-  assign look_a_id = head_valid ? req_id : inspect_id;
+  assign inspect_shown_next = inspect_load ? inspect_id : inspect_id_shown;
+  assign inspect_due_next = inspect_id_next != inspect_shown_next;
+  assign head_valid_next = req_valid_next && !inspect_due_next;
 
   always_ff @(posedge clk) begin
-    if (inspect_load) begin
-      inspect_id_shown <= inspect_id;
-    end
+    inspect_id_shown <= inspect_shown_next;
+    head_valid <= head_valid_next;
+    look_a_id <= head_valid_next ? req_id_next : inspect_id_next;
   end
 
   // State check and dependents rows

@@ -52,7 +52,8 @@ module tct_north
   input  logic                open_pop,
 
   // CLOSE or DEPEND at the head
-  output logic                req_valid,
+  output logic                req_valid_next,
+  output logic [ID_W-1:0]     req_id_next,
   output logic                req_op,
   output logic [ID_W-1:0]     req_id,
   output logic [GEN_W-1:0]    req_gen,
@@ -121,6 +122,12 @@ module tct_north
   );
 
   // CLOSE and DEPEND requests
+  logic [REQ_W-1:0] req_next;
+  logic unused_req_next;
+
+  assign req_id_next = req_next[REQ_W-2 -: ID_W];
+  assign unused_req_next = ^{req_next[REQ_W-1], req_next[REQ_W-ID_W-2:0]};
+
   tct_north_req #(.WIDTH(REQ_W)) u_req (
     .clk        (clk),
     .rst        (rst_local),
@@ -129,8 +136,9 @@ module tct_north
     .in_valid   (n_req_valid),
     .in_ready   (n_req_ready),
     .in_data    ({n_req_op, n_req_id, n_req_gen, n_req_dep_id, n_req_dep_gen}),
-    .out_valid  (req_valid),
+    .out_valid_next (req_valid_next),
     .out_data   ({req_op, req_id, req_gen, req_dep_id, req_dep_gen}),
+    .out_data_next (req_next),
     .out_stamp  (req_stamp),
     .out_passed (req_passed),
     .out_pop    (req_pop)

@@ -11,13 +11,15 @@ module tct_north_req
   input  logic               in_valid,
   output logic               in_ready,
   input  logic [WIDTH-1:0]   in_data,
-  output logic               out_valid,
+  output logic               out_valid_next,
   output logic [WIDTH-1:0]   out_data,
+  output logic [WIDTH-1:0]   out_data_next,
   output logic [STAMP_W-1:0] out_stamp,
   output logic               out_passed,
   input  logic               out_pop
 );
 
+  logic out_valid;
   logic spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic [STAMP_W-1:0] spare_stamp;
@@ -53,24 +55,36 @@ module tct_north_req
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The head's valid is given as the value that it takes at the next edge, and
+  // so is its data beside the data itself, so that the commit path can
+  // register its lookup's select and ID (tct_commit_path.sv, head_valid and
+  // look_a_id)
+  always_comb begin
+    out_valid_next = out_valid;
     if (rst) begin
-      out_valid <= 1'b0;
+      out_valid_next = 1'b0;
+    end else if (head_free) begin
+      out_valid_next = spare_valid || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid <= out_valid_next;
+    if (rst) begin
       spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      if (head_free) begin
-        out_valid <= spare_valid || accept;
-      end
       spare_valid <= spare_next;
       in_ready <= !spare_next;
     end
   end
 
+  assign out_data_next = head_load ? (spare_valid ? spare_data : in_data) : out_data;
+
   // A new entry cannot have passed, since the watermark is never newer than now
   always_ff @(posedge clk) begin
+    out_data <= out_data_next;
     if (head_load) begin
-      out_data <= spare_valid ? spare_data : in_data;
       out_stamp <= spare_valid ? spare_stamp : now_stamp;
       out_passed <= spare_valid && spare_pass_now;
     end else begin

@@ -32,6 +32,7 @@ module tct_regs
   output logic [15:0]          close_timeout,
   output logic [3:0]           lane_credits,
   output logic [ID_W-1:0]      inspect_id,
+  output logic [ID_W-1:0]      inspect_id_next,
 
   input  logic                 core_up,
   input  logic [7:0]           open_count,
@@ -173,6 +174,9 @@ module tct_regs
       endcase
     end
   end
+
+  // The core copy of INSPECT_ID takes this value at the next edge
+  assign inspect_id_next = inspect_id_cfg;
 
   // Writes to the core registers
   // ERROR_FLAGS clears the bits written as one. Any write to an

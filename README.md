@@ -152,9 +152,10 @@ copy is what shows the gain.
 
 ## RTL freeze
 
-The RTL was frozen at commit 88986df. The freeze was lifted once, for the
-repairs of commit 5d7aba4 and for nothing else, each with a test in the
-bench that fails on the RTL before it:
+The RTL was frozen at commit 88986df. The freeze was lifted for the
+repairs of commit 5d7aba4, each with a test in the bench that fails on the
+RTL before it, and once more for the timing of one of them, and for nothing
+else:
 
 | repair | reason | test |
 |---|---|---|
@@ -163,6 +164,7 @@ bench that fails on the RTL before it:
 | after INSPECT_ID changes, the inspected ID takes the state lookup from the request head for one cycle | under back-to-back CLOSE or DEPEND requests INSPECT_STATE kept the previous ID's word | `inspect_busy` |
 | an issue is flagged ISSUE_FREE only if its ID is still FREE two cycles after the count | a BEGIN in that window got the ID and the issue was flagged as well | `issue_begin` |
 | core_rst_n keeps single-cycle setup and hold into the phase counter and scan enable registers in shift and capture | the 4 ns bound without hold, and the case analysis in shift, left the documented shift alignment unconstrained | constraints only |
+| the commit path registers the state lookup's select and ID (`head_valid`, `look_a_id`) from the values that the request head, the core copy of INSPECT_ID and the last inspected ID take at the next edge; the request buffer gives those next values | the inspection repair put a 7-bit compare and the select in front of the A lookup of every slice: on the flow's synthesis at SS (ideal 1 ns clock, `scripts/synth_timing.tcl`) the worst path into an inspection word went from 595.5 to 679.7 ps and into the state check from 588.0 to 668.1 ps, and it was the worst sign-off setup path of run r23. With the registers: 476.7 and 494.2 ps. Each new register holds after an edge what the signal that it replaces held after that edge in commit 5d7aba4, so the behaviour is meant to be that commit's, cycle for cycle; the bench is the check, no equivalence proof between the two was run | `inspect_busy` still passes |
 
 The five tests run as a second build of the bench (`[[extra_bench]]` in
 `signoff/copepod_tct.toml`), because the sign-off tool allows design.json's
