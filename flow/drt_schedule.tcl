@@ -1,6 +1,6 @@
-# The detailed router's search-and-repair schedule, rows 13 to 64, and a session that
+# The detailed router's search-and-repair schedule, rows 3 to 64, and a session that
 # steps through it one row at a time (drt::step_dr). Sourced by flow/route_resume.tcl.
-# The rows are the router's default schedule (its strategy() table, rows 13 to 64) with
+# The rows are the router's default schedule (its strategy() table, rows 3 to 64) with
 # its default costs, route-shape cost 8 and marker cost 32: size, offset, maze iterations,
 # DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode (0 DRC, 1 all, 2 near
 # DRC, 3 missing wires only) and follow-guide. A stepped session first runs one row-0 pass
@@ -13,6 +13,16 @@ set s 8
 set m 32
 set schedule_rows {}
 foreach {row size offset maze drc marker fixed decay mode} [list \
+   3 7  0  8 $s          $m [expr 2*$s] 0.95 0 \
+   4 7 -1  8 $s          $m [expr 2*$s] 0.95 0 \
+   5 7 -2  8 $s          $m [expr 2*$s] 0.95 0 \
+   6 7 -3  8 $s          $m [expr 2*$s] 0.95 0 \
+   7 7 -4  8 $s          $m [expr 2*$s] 0.95 0 \
+   8 7 -5  8 $s          $m [expr 2*$s] 0.95 0 \
+   9 7 -6  8 $s          $m [expr 2*$s] 0.95 0 \
+  10 7  0  8 [expr 2*$s] $m [expr 3*$s] 0.95 0 \
+  11 7 -1  8 [expr 2*$s] $m [expr 3*$s] 0.95 0 \
+  12 7 -2  8 [expr 2*$s] $m [expr 3*$s] 0.95 0 \
   13 7 -3  8 [expr 2*$s] $m [expr 3*$s] 0.95 0 \
   14 7 -4  8 [expr 2*$s] $m [expr 3*$s] 0.95 0 \
   15 7 -5  8 [expr 2*$s] $m [expr 4*$s] 0.95 0 \

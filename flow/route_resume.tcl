@@ -33,8 +33,8 @@ set route_log $out/route_resume_route.log
 source [file join [file dirname [info script]] drt_schedule.tcl]
 if {[info exists ::env(ROUTE_RESUME_ROW)] && $::env(ROUTE_RESUME_ROW) ne ""} {
   set first_row $::env(ROUTE_RESUME_ROW)
-  if {![string is integer -strict $first_row] || $first_row < 13 || $first_row > 64} {
-    error "ROUTE_RESUME_ROW must be a row of the schedule, 13 to 64, not '$first_row'"
+  if {![string is integer -strict $first_row] || $first_row < 3 || $first_row > 64} {
+    error "ROUTE_RESUME_ROW must be a row of the schedule, 3 to 64, not '$first_row'"
   }
   set until ""
   if {[info exists ::env(ROUTE_RESUME_UNTIL)]} {

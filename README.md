@@ -215,7 +215,7 @@ package) for `make model`.
 | `make sim` | builds the testbench and runs its runs on the RTL |
 | `make model` | runs the protocol models |
 | `make synth floorplan place-global stitch place cts hold grt routed eco route gds` | the flow stages; each saves its database in `build/flow`. `hold` repairs hold before global routing, `grt` routes globally and repairs on the routes, `routed` routes in detail, `eco` repairs slew, capacitance and setup (SS) and hold on the extracted wires (extracted in a session of their own, `flow/extract_spef.tcl`, and read back as SPEF; design review F17; a swap between threshold-voltage flavours changes no net), moves the driver of any clock leaf whose register clock pins exceed 55 ps at TT to its sinks (`flow/eco_clock.tcl`), and then routes the changed nets and those of moved or resized cells again in a session of its own (`flow/eco_route.tcl`: the router's own schedule, whose first three rounds route only the nets without wires, to round 37 at most, with a snapshot after each round; after DRT-1231 a fresh session, at most three times; not yet run), and `route` adds the fillers. The stages run on `FLOW_THREADS` threads (12 unless set) |
-| `make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb` | continues detailed routing from the database that `routed` writes after each round (`build/flow/route_snapshots`), for a routing run that was stopped; it writes `routed.odb` and names its snapshot in `route_resume.txt`. Its rounds begin the router's repair costs again, so its result differs from that of an unbroken `routed`. A session that stops with DRT-1231 (a pin without an access point) takes those nets' wires off its start database and exits with status 3, and a fresh session starts on it, up to three times (design review F15). With `ROUTE_RESUME_ROW=N` (13 to 64) the session runs one check pass that finds the snapshot's violations and then steps through the router's own repair schedule from row N with that row's costs, instead of starting the costs again; with `ROUTE_RESUME_UNTIL` (seconds since 1970) as well, it ends before a row that would run past that time, since the router writes no snapshot between steps. It ran on r20's round-5 snapshot, and stepped from row 13 on the resumed run's round-12 snapshot (record of r20) |
+| `make route-resume ROUTE_SNAPSHOT=build/flow/route_snapshots/drt_iterN.odb` | continues detailed routing from the database that `routed` writes after each round (`build/flow/route_snapshots`), for a routing run that was stopped; it writes `routed.odb` and names its snapshot in `route_resume.txt`. Its rounds begin the router's repair costs again, so its result differs from that of an unbroken `routed`. A session that stops with DRT-1231 (a pin without an access point) takes those nets' wires off its start database and exits with status 3, and a fresh session starts on it, up to three times (design review F15). With `ROUTE_RESUME_ROW=N` (3 to 64) the session runs one check pass that finds the snapshot's violations and then steps through the router's own repair schedule from row N with that row's costs, instead of starting the costs again; with `ROUTE_RESUME_UNTIL` (seconds since 1970) as well, it ends before a row that would run past that time, since the router writes no snapshot between steps. It ran on r20's round-5 snapshot, and stepped from row 13 on the resumed run's round-12 snapshot (record of r20) |
 | `make ir ir-routed` | the flow's own static IR estimate of the functional peak, on the placement and on the routed database, to set beside sign-off's ir check |
 | `make views` | the hand-off views of the routed block (GDS, LEF, Liberty, SPEF, netlists and SDCs) in `build/flow/views`, checked by `scripts/check_views.sh` and listed in `doc/integration.rst` |
 | `make signoff` | the block to GDS, then `signoff run signoff/copepod_tct.toml` (every check, four modes, SS, TT and FF) and the project's own checks: `scan-sim`, `xcheck`, `ir-shift`, `vt-share` and `floorplan-check` on the routed database, summed up in `build/signoff/summary.txt` |
