@@ -219,8 +219,8 @@ runs.
    * - F19
      - ``constraints/flow.sdc`` gives core_rst_n the scan modes' 450 ps input delay, so that the flow repairs the single-cycle scan-mode path into the phase counter. That delay also counts against the functional 1 ns bound into the core reset synchronizer, which the functional modes time with an input delay of 0. The flow then reads a path that no sign-off mode has: -115.9 ps after the tree and -229.4 ps at the end of the global-routing stage of r23, where timing repair put a BUFx16f on the pin's net.
      - low
-     - Open. The fix is to keep the functional input delay in ``flow.sdc`` and bound the path into the phase counter and the scan enable registers by ``set_max_delay 1450``, the core period plus the tester's 450 ps. It changes every flow stage's inputs, so it waits for the next layout run.
-     - r23's tree and global-routing reports (``runs/r23_rtl_repairs_laid_out.rst``)
+     - ``flow.sdc`` keeps the functional input delay of 0 and bounds the path into the phase counter and the scan enable registers by ``set_max_delay 1450``, the core period plus the tester's 450 ps, from run r24 on.
+     - r23's tree and global-routing reports (``runs/r23_rtl_repairs_laid_out.rst``); r24's reports (``runs/r24_registered_lookup_select.rst``)
    * - C1
      - The four-state reset check (``scripts/xcheck.sh``) runs in Icarus Verilog within ``make selftest`` on every landing, but CI neither installed Icarus nor looked for it. On a machine without it both xcheck cases of the self-test would fail with "netlist does not compile", which blames the netlist. The Debian package puts Icarus 12 in /usr/bin, and the machine's own Icarus 13 in /usr/local/bin is picked only while the PATH lists /usr/local/bin first.
      - low

@@ -40,6 +40,7 @@ r22b  .       global route  81,009  -65.1    -4,153.5   +10.2     0        .    
 r20t  ffc71a2 trial         81,169  .        .          .         0        106    394.2 x 78.84 um
 r23   8fb68fc sign-off      83,880  -205.4   -126,500   -54.8     0        23,841 394.2 x 78.84 um
 r20e  4208f21 ECO trial     81,291  +5.2     0          +5.9      .        28,909 394.2 x 78.84 um
+r24   8ef9284 global route  83,276  -133.9   -32,835.6  +11.5     0        .      394.2 x 78.84 um
 ===== ======= ============= ======= ======== ========== ========= ======== ====== ========================
 
 - r01: first full synthesis at IDS = 128; set IDS to 96 (:doc:`r01_trial_synthesis`).
@@ -166,6 +167,11 @@ r20e  4208f21 ECO trial     81,291  +5.2     0          +5.9      .        28,90
   end of the global-routing stage the worst path of a sign-off mode read
   -102.5 ps and hold +10.1 ps (the flow's own worst endpoint, -229.4 ps, is
   a flow-only path, design review F19).
+- r24: commit 8ef9284, the state lookup's select and ID registered and the
+  flow's reset constraint of F19 fixed, every stage from synthesis with
+  r20's flow (:doc:`r24_registered_lookup_select`). The table gives the end
+  of the global-routing stage (global-route parasitics); detailed routing
+  ran on from there, and its record gives the rounds done so far.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
 and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``

@@ -21,6 +21,21 @@ GDS and `make signoff RECORD=1`. That sign-off run gives SIGNOFF FAIL. Every
 open item is in `signoff/pending`. Layout figures that name r07 to r22 are
 of the RTL before the repairs.
 
+Run r24 (`runs/r24_registered_lookup_select.rst`) lays out commit 8ef9284,
+which registers the state lookup's select and ID, so that on the flow's
+synthesis the lookup's worst paths (476.7 and 494.2 ps) are shorter than
+before the repairs (595.5 and 588.0 ps; RTL freeze below), and takes the
+scan-mode input delay of core_rst_n out of the flow's functional reset
+bound (design review F19). It ran every stage from synthesis: no overflow
+at the first global route, -133.9 ps of setup and +11.5 ps of hold at the
+end of the global-routing stage, the worst path from a slice's
+`commit_valid` through the commit selection into state macro 0. Its
+detailed routing left 84,386 violations after round 0 and 21,497 after
+round 3 (r20: 69,996 and 11,065), and had not finished when this was
+written; the ECO stage and sign-off have not run on it.
+No sign-off run has been made on r24, so the figures below are r23's where
+they name it.
+
 On r23, sign-off's bench, coverage, mutants, gate-level runs (24 of 24, the
 `tap` run's March C- BIST of all twelve macros with planted defects among
 them), equivalence, crossings, IR drop and the project's own scan
@@ -43,8 +58,12 @@ r20's (slice means 598.8 to 617.9 ps on the global routes against 466.7 to
 and a register tree of another, with up to 219 ps of skew against them
 (sign-off, func at SS); and the router starts from a third more violations
 than r20's (93,311 after round 0 against 69,996), and 70% of those left lie
-in the top band. The flow's own SDC also times a path that no sign-off mode
-has (design review F19), whose fix waits for the next layout run.
+in the top band. r23's flow also timed a path that no sign-off mode has
+(design review F19). In r24, with that fixed and the same flow, the slice
+means on the global routes came out at 489.8 to 509.4 ps and the router
+started from 84,386 violations after round 0, but placement left the commit
+selection's gates spread along the top band, and state macro 0's clock 75 ps
+ahead of the slices' flops on the global routes.
 
 The runs before r23 (`runs/runs.rst`) fixed the flow's clock, hold,
 balance, placement and routing steps (design review F7 to F18). On the RTL
@@ -68,17 +87,17 @@ run (`runs/runs.rst`).
 | events per cycle | at least 16 | 16.0 | bench `workload` | met (RTL) |
 | commit decisions per cycle | at least 1.0 | 1.000 | bench `rate` | met (RTL) |
 | acknowledgment to commit record | at most 14 cycles | 12 | bench `rate` | met (RTL) |
-| line and branch coverage | 90% each | 99.8% and 99.6% by the design's own bench | sign-off coverage in r23's `make signoff` | met |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants in r23's `make signoff` | met; one survivor listed below |
+| line and branch coverage | 90% each | 99.8% and 99.6% by the design's own bench | sign-off coverage in r23's `make signoff`; the same on commit 8ef9284 (`signoff run --only bench,coverage,mutants`) | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants in r23's `make signoff`; the same on commit 8ef9284 | met; one survivor listed below |
 | placed setup slack at SS, 1.0 GHz | no worse than -50 ps | +3.0 ps (TNS 0), ideal clocks, at the 5:1 outline | r11 placement | met |
-| setup and hold in all four modes, SS and FF, routed | no negative slack | r23 (repaired RTL, routed to 23,841 router violations, no ECO stage), sign-off extracted: setup -205.4 ps in func and mbist at SS (2,338 of 26,772 endpoints, -126.5 ns in all; `inspect_id_shown` to slice 0's `inspect_word` worst), shift and capture meet setup; hold -54.8 ps at FF in func and capture (353 and 365 endpoints; `open_addr` to state macro 0's write data), -35.7 ps in shift at FF, -24.2 ps in capture at SS. At the end of r23's global-routing stage (SS, global-route parasitics): -102.5 ps on sign-off-mode paths, hold +10.1 ps. On the RTL before the repairs, trial r20t (routed to 106, no ECO): setup -94.9 ps, hold -20.1 ps; the ECO stage's repair on its extracted wires reached setup +5.2 ps and hold +5.9 ps before re-routing (r20e), and its route was not completed | r23 `make signoff`; r23 global route; r20t, r20e | missed |
+| setup and hold in all four modes, SS and FF, routed | no negative slack | r23 (repaired RTL, routed to 23,841 router violations, no ECO stage), sign-off extracted: setup -205.4 ps in func and mbist at SS (2,338 of 26,772 endpoints, -126.5 ns in all; `inspect_id_shown` to slice 0's `inspect_word` worst), shift and capture meet setup; hold -54.8 ps at FF in func and capture (353 and 365 endpoints; `open_addr` to state macro 0's write data), -35.7 ps in shift at FF, -24.2 ps in capture at SS. At the end of r23's global-routing stage (SS, global-route parasitics): -102.5 ps on sign-off-mode paths, hold +10.1 ps. At the end of r24's (commit 8ef9284, the lookup's select and ID registered): -133.9 ps (820 endpoints; slice 3's `commit_valid` to state macro 0, 74.6 ps of clock skew against it; inspection words -55.3 ps), hold +11.5 ps. On the RTL before the repairs, trial r20t (routed to 106, no ECO): setup -94.9 ps, hold -20.1 ps; the ECO stage's repair on its extracted wires reached setup +5.2 ps and hold +5.9 ps before re-routing (r20e), and its route was not completed | r23 `make signoff`; r23 and r24 global route; r20t, r20e | missed |
 | clock skew between slices and at port registers (R13) | port registers within 50 ps of the mean (sign-off clocks, 5% of the period) | r23 (routed to 23,841 router violations, no ECO): port registers up to 74.8 ps from the mean at SS and 75.3 ps at TT, in func and mbist (14 of 631 over at SS, `n_crec_addr[22]` worst); clock slew passes at every corner. Slice means after r23's tree 489.7 to 510.2 ps (placement parasitics), 598.8 to 617.9 ps on the global routes after the balance (r20: 466.7 to 494.9). Trial r20t (RTL before the repairs): the port-register items passed | r23 `make signoff`, tree and global route; r20t | missed on r23 |
 | scan chains | 32, within one flip-flop, four groups | 32 chains of 376 to 377 (12,054 scan flip-flops); the floorplan check and the scan simulation (12,106 flush bits, two captures) pass on the routed netlist | r23 routed, `make signoff` | met |
 | SLVT share | at most 25% of cells | 3.7% of 83,880 standard cells (3,073) | r23 routed, `scripts/vt_share.tcl` in `make signoff` | met |
 | utilization | 54% | 53.8% planned at the 5:1 outline for r10b's 16,456 um2 after global routing; 50.2% routed in r07 at the old outline | floorplan of r11; r07 routed | planned; not routed at the new outline |
 | global routing | no overflow before detailed routing | none at the first route of r16, r17, r19 and r20 (5:1 outline); 42 in r15 with a sixth of M4 to M7 held back, 802 in r11 | r16 to r20 | met |
 | outline | five to one, die area at most 31,100 um2 (limits) | 394.2 x 78.84 um (31,079 um2), core 393.12 x 77.76 um in 288 rows, from r10b's 16,456 um2 of cells and macros after global routing at 54%; sign-off's goal on r23's routed block reads 31,079 um2 against at most 31,100 | r11 floorplan; r23 `make signoff` | met |
-| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 75,834 synthesized at IDS = 96, 12,125 of them flip-flops, on the repaired RTL (74,665 and 11,837 on the frozen RTL); 83,880 at the end of r23's global routing and after its detailed routing, with the tree, hold buffers and repairs and without its 4,872 taps (r20: 81,169); 87,798 synthesized at IDS = 128 on the frozen RTL | `make synth` in r23; r23 and r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
+| cells | about 50,000 at up to 128 IDs (requirements' estimate); about 75,000 at 96 IDs (specification, Planned size) | 75,866 synthesized at IDS = 96, 12,133 of them flip-flops, on commit 8ef9284 (75,834 and 12,125 on commit 5d7aba4, 74,665 and 11,837 on the frozen RTL); 83,276 at the end of r24's global routing, with the tree, hold buffers and repairs and without its 4,872 taps (r23: 83,880; r20: 81,169); 87,798 synthesized at IDS = 128 on the frozen RTL | `make synth` in r24 and r23; r24, r23 and r20; 128 IDs on a copy of the package | at the specification's plan; above the estimate after three attempts (r01, r03, r04) |
 | static IR, functional peak | 3% at 1.25 times the power (2.4% unscaled) | r23 (routed to 23,841 router violations, no ECO), sign-off power and ir (workload bench's peak window, every macro at its specified power, 81 VDD and 78 VSS bump points): 2.05% (14.4 mV) on VDD at the west dependents macro (124.98, 52.99 um) and 1.85% (13.0 mV) on VSS at the east one (269.81, 52.61 um), unscaled; trial r20t read 2.03% and 1.85% | r23 `make signoff`; r20t | met on r23 before its ECO; not yet on a final database |
 | static IR, worst shift cycle | 3% per rail at 1.25 times | r23 (routed, no ECO): 0.53% VDD (3.71 mV) and 0.57% VSS (3.97 mV), cycle 4 of the shift window, 3052.5 to 3053.5 ns, 28.5 mW at 1.25 times, macros at 0.0625 mW each; trial r20t: 0.71% and 0.72% | r23, `scripts/ir_shift.sh` in `make signoff`; r20t | met on r23 before its ECO; not yet on a final database |
 | no unknown control output after reset | none | none on the routed netlist | r23, `scripts/xcheck.sh` in `make signoff` | met |
