@@ -7,7 +7,12 @@ in ``rtl/tct_commit_path.sv``), and ``constraints/flow.sdc`` timing
 core_rst_n as the sign-off modes do (design review F19). The flow is r23's,
 unchanged. Every stage ran from synthesis in an empty build folder, on
 eight threads to the end of the global-routing stage and on twelve for
-detailed routing.
+detailed routing. That build folder was lost with its machine while the
+router was in round 4, so every stage ran again from synthesis in an empty
+build folder on 26 December, on the tree of commit 539a4aa (whose flow
+scripts up to detailed routing are those of 8ef9284) and the same thread
+counts. The rebuild gave the same figures at every stage reported below,
+and the same router counts after each round that both runs finished.
 
 Synthesis and the lookup's timing
 ---------------------------------
@@ -122,35 +127,80 @@ Placement (cell density, light is dense):
 Detailed routing
 ----------------
 
-Detailed routing started from the end of the global-routing stage at 23:58
-UTC on twelve threads, with a snapshot after each round in
-``build/flow/route_snapshots``.
+The first run's detailed routing started from the end of the
+global-routing stage at 23:58 UTC on 25 December, on twelve threads, with
+a snapshot after each round in ``build/flow/route_snapshots``. It ran at up
+to 38.6 GB, with sign-off's early run on the stitched placement (sdc 39 of
+39, constrained 33 of 33, exceptions 3 of 3) beside round 1, and was lost
+with its build folder during round 4. The rebuild's detailed routing
+(``make routed``, ``flow/route.tcl``, twelve threads) started at 04:27:51
+UTC on 26 December with nothing else running beside it, at up to 36 GB.
+Its counts equal the first run's in rounds 0 to 3. A round's time runs
+from the end of the previous round (round 0's from the start of the stage,
+so it includes the pin-access analysis), read from the snapshots' times.
 
-===== ======= ======= ======= ============
-round r20     r23     r24     r24 time
-===== ======= ======= ======= ============
-0     69,996  93,311  84,386  36 min 46 s
-1     32,507  51,661  46,574  42 min 44 s
-2     30,711  49,256  42,332  31 min 39 s
-3     11,065  .       21,497  37 min 36 s
-===== ======= ======= ======= ============
+===== ======= ======= ======= ============ ============
+round r20     r23     r24     first run    rebuild
+===== ======= ======= ======= ============ ============
+0     69,996  93,311  84,386  36 min 46 s  23 min 36 s
+1     32,507  51,661  46,574  42 min 44 s  23 min 33 s
+2     30,711  49,256  42,332  31 min 39 s  21 min 52 s
+3     11,065  .       21,497  37 min 36 s  24 min 52 s
+4     7,900   .       17,455  .            18 min 23 s
+5     6,120   .       15,343  .            16 min 20 s
+6     5,077   .       14,316  .            13 min 58 s
+7     4,323   .       13,680  .            12 min 9 s
+8     3,708   .       12,860  .            16 min 41 s
+9     3,241   .       11,554  .            21 min 36 s
+10    2,260   .       9,648   .            36 min 34 s
+===== ======= ======= ======= ============ ============
 
-The rounds ran at up to 38.6 GB, with sign-off's early run on the stitched
-placement (sdc 39 of 39, constrained 33 of 33, exceptions 3 of 3) beside
-round 1. After round 3 the router's count by kind is end-of-line keep-out
-9,336, shorts 5,844 (M2 2,346, M3 1,552, M4 1,176), metal spacing 2,517,
-end-of-line spacing 2,133 and cut spacing 1,525, with 986,435 um of wire.
-The router was in round 4 when this record was written, at 02:55 UTC; its
-later rounds are not part of this record.
+The router's report after round 5 (``route_drc.rpt-5.rpt``, read with
+``scripts/drc_markers.py``) holds 15,343 markers: end-of-line keep-out
+6,623, shorts 4,317, metal spacing 1,579, end-of-line spacing 1,494 and
+cut spacing 1,110, on M2 (4,548), M3 (4,187) and M4 (3,682) first. 14,241
+of them (93%) lie in the band from y = 60 um to the top of the die, and
+in that band 7,907 lie at x = 80 to 120 um and 3,334 at x = 280 to 320 um
+(20 um columns). Those are the top edges of the fences of slices 1
+(x 62.99 to 118.80 um, up to y = 66.83 um) and 2 (x 275.99 to 334.97 um,
+up to y = 65.19 um) at global placement, and the unfenced north logic
+above them. On the stage's database (``scripts/patch_density.tcl``) the
+cells there fill 70.5% (x 80 to 120 um, y 60 to 70 um) and 69.1% (x 280 to
+310 um) of the area, with 16.7 and 18.7 signal pins per um2, where the
+middle of the die (x 160 to 240 um, y 30 to 50 um) has 52.6% and 14.4;
+their commonest cells are scan flops, OA22x2, BUFx2 and AND3x1, and 305 and
+362 of them are buffers that the placement stage's repair inserted (names
+``place*``). These are the patches of many-input selection cells that r16
+and r20 routed slowest (design review F11); r16's record gives 55% of the
+area in cells at its two patches. Markers
+after round 5 (cells of 2 um, white at 244 or more):
+
+.. image:: img/r24_route_round5.png
+
+The report after round 10 (``route_drc.rpt-10.rpt``) holds 9,648 markers,
+with the same shares by kind; 9,463 of them (98%) lie in the top band,
+6,447 at x = 80 to 120 um and 2,167 at x = 280 to 320 um. The router was in
+round 11 when this record was written, at 08:40 UTC on 26 December, and went
+on; its later rounds are not part of this record.
 
 What follows
 ------------
 
 - Detailed routing goes on from the last snapshot in
-  ``build/flow/route_snapshots``. A routing run stopped after round k can
-  now be stepped on from row k + 1 (``ROUTE_RESUME_ROW``, rows 3 to 64 of
-  the router's schedule, commit af84bfc), where r23 could only skip to row
-  13. Then the ECO stage, the fillers, the GDS and ``make signoff``.
+  ``build/flow/route_snapshots``, where the build folder survives; a
+  routing run stopped after round k can be stepped on from row k + 1
+  (``ROUTE_RESUME_ROW``, rows 3 to 64 of the router's schedule). Then the
+  ECO stage, the fillers, the GDS and ``make signoff``. From synthesis to
+  the end of detailed routing this takes more than eight hours at the
+  rebuild's pace (one hour to the end of global routing, then 12 to
+  37 minutes a round, with 9,648 violations left after round 10).
+- The router's counts fall more slowly than r20's (by 4 to 17% a round
+  from round 5 to round 10, where r20's fell by 13 to 30%), and 89% of its
+  markers after round 10 lie in two patches at the top of the die that the
+  placement fills to about 70% with many-input selection cells and the
+  placement stage's repair buffers (design review F11). The layout does not yet hold those patches
+  to a lower density; a run that does would be judged by the pin density
+  there at placement and by the router's first rounds.
 - The commit selection (``tct_seq_core``, between the four slices) is the
   worst setup path from placement on; its gates lie along the whole top
   band, and state macro 0's clock stands 75 ps ahead of the slices' flops

@@ -171,8 +171,13 @@ r24   8ef9284 global route  83,276  -133.9   -32,835.6  +11.5     0        .    
   flow's reset constraint of F19 fixed, every stage from synthesis with
   r20's flow (:doc:`r24_registered_lookup_select`). The table gives the end
   of the global-routing stage (global-route parasitics); detailed routing
-  ran on from there, and its record gives the rounds done so far.
+  ran on from there, and its record gives the rounds done so far. Every
+  stage was run twice from synthesis, the second time on a new machine, with
+  the same figures.
 
 The pictures under ``img/`` are made by ``make place`` (``flow/place_images.tcl``
-and ``scripts/place_images.py``) and scaled down with ImageMagick's ``convert``
-for the repository.
+and ``scripts/place_images.py``), from a GDS and its database by
+``flow/route_images.tcl`` and ``scripts/route_images.py`` (usage at their
+heads) and, for global-route overflow and the detailed
+router's markers, by ``scripts/congestion_image.py``, and scaled down with
+ImageMagick's ``convert`` for the repository.

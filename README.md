@@ -29,9 +29,15 @@ scan-mode input delay of core_rst_n out of the flow's functional reset
 bound (design review F19). It ran every stage from synthesis: no overflow
 at the first global route, -133.9 ps of setup and +11.5 ps of hold at the
 end of the global-routing stage, the worst path from a slice's
-`commit_valid` through the commit selection into state macro 0. Its
-detailed routing left 84,386 violations after round 0 and 21,497 after
-round 3 (r20: 69,996 and 11,065), and had not finished when this was
+`commit_valid` through the commit selection into state macro 0. Its build
+folder was lost with its machine during detailed routing, and every stage
+was run again from synthesis on a new machine with the same figures. The
+rebuild's detailed routing left 84,386 violations after round 0, 21,497
+after round 3 and 9,648 after round 10 (r20: 69,996, 11,065 and 2,260),
+98% of the last in the band from y = 60 um to the top of the die and 89%
+in two patches of it, at the tops of slices 1 and 2 and the north logic
+above them, where cells fill about 70% of the area with 17 to 19 signal
+pins per um2 (design review F11). It had not finished when this was
 written; the ECO stage and sign-off have not run on it.
 No sign-off run has been made on r24, so the figures below are r23's where
 they name it.
